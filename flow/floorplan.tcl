@@ -48,23 +48,25 @@ set site_width   0.48
 set row_height   3.78
 set margin_x    10.08
 set margin_y    11.34
-set aspect      [expr {2130.0 / 1462.0}]
-set target      0.52
+set target      52.0
 
-# The notch is 40% of the die width and 45% of its height, on the site and row
-# grid, and the core keeps the margin from every edge of the L. The core grows
-# a row at a time at a fixed aspect ratio until cells and macros fill 52% of it.
-for {set core_rows 300} {$core_rows < 1000} {incr core_rows} {
-    set core_sites   [expr {round($core_rows * $row_height * $aspect / $site_width)}]
-    set core_width   [expr {$core_sites * $site_width}]
-    set core_height  [expr {$core_rows * $row_height}]
-    set die_width    [expr {$core_width + 2 * $margin_x}]
-    set die_height   [expr {$core_height + 2 * $margin_y}]
-    set notch_width  [expr {round(0.40 * $die_width / $site_width) * $site_width}]
-    set notch_height [expr {round(0.45 * $die_height / $row_height) * $row_height}]
-    set core_area    [expr {$core_width * $core_height - $notch_width * $notch_height}]
-    if {($cell_area + $macro_area) / $core_area <= $target} break
-}
+# The outline is fixed at the frozen netlist's figures: a core of 4,406 sites
+# by 384 rows, and a notch of 1,779 sites by 176 rows at its north-east
+# corner, with the margin kept from every edge of the L. The die's bounding
+# box is 2135.04 x 1474.20 um (3,147,476 um2). The notch is 40% of the die
+# width and 45% of its height, which the uplink serializer needs.
+set core_sites   4406
+set core_rows    384
+set notch_sites  1779
+set notch_rows   176
+
+set core_width   [expr {$core_sites * $site_width}]
+set core_height  [expr {$core_rows * $row_height}]
+set die_width    [expr {$core_width + 2 * $margin_x}]
+set die_height   [expr {$core_height + 2 * $margin_y}]
+set notch_width  [expr {$notch_sites * $site_width}]
+set notch_height [expr {$notch_rows * $row_height}]
+set core_area    [expr {$core_width * $core_height - $notch_width * $notch_height}]
 
 set core_left    $margin_x
 set core_bottom  $margin_y
@@ -131,7 +133,7 @@ puts $handle [format "%-28s %12.0f um2" "core area (L)" $core_area]
 puts $handle [format "%-28s %12d" "standard cells" $cell_count]
 puts $handle [format "%-28s %12.0f um2" "standard cell area" $cell_area]
 puts $handle [format "%-28s %12.0f um2" "macro area" $macro_area]
-puts $handle [format "%-28s %12.1f %%" "utilization" $utilization]
+puts $handle [format "%-28s %12.1f %% (target %.1f %%)" "utilization" $utilization $target]
 close $handle
 puts [exec cat $reports_dir/2_floorplan.txt]
 

@@ -16,7 +16,8 @@ module bank_reader (
 
   output logic [7:0]   bank_read,
   output logic [7:0]   read_address,
-  output logic [7:0]   bank_capture,
+  output logic         bank_capture,
+  output logic [7:0]   bank_select,
   input  logic [383:0] bank_data,
 
   output logic [79:0]  out_data,
@@ -481,7 +482,10 @@ module bank_reader (
       data_valid <= transfer;
   end
 
-  assign bank_capture = data_bank & {8{data_valid & ~stall}};
+  // Every bank sees the capture strobe, and only the banks read in the
+  // data stage are selected. The others load zero, or hold it.
+  assign bank_capture = data_valid & ~stall;
+  assign bank_select  = data_bank;
 
   // ----------------------------------------------------------------
   // Capture stage
@@ -493,7 +497,6 @@ module bank_reader (
   logic [3:0]  capture_beat;
   logic [15:0] capture_window;
   logic [15:0] capture_mode;
-  logic [1:0]  capture_side;
 
   clock_gate capture_gate (
     .clk         (clk),
@@ -507,8 +510,6 @@ module bank_reader (
     capture_beat    <= data_beat;
     capture_window  <= data_window;
     capture_mode    <= data_mode;
-    capture_side[0] <= data_bank[1] | data_bank[5];
-    capture_side[1] <= data_bank[3] | data_bank[7];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -532,15 +533,12 @@ module bank_reader (
     assign bank_word[m] = bank_data[48*m +: 48];
   end
 
-  always_comb begin
-    if (capture_beat[3]) begin
-      low_word  = capture_side[0] ? bank_word[5] : bank_word[4];
-      high_word = capture_side[1] ? bank_word[7] : bank_word[6];
-    end else begin
-      low_word  = capture_side[0] ? bank_word[1] : bank_word[0];
-      high_word = capture_side[1] ? bank_word[3] : bank_word[2];
-    end
-  end
+  // Beat b reads chips 2(b div 8) and 2(b div 8)+1, one side of each.
+  // The banks that were not read hold zero, so the low word, from chips
+  // 0 and 2, and the high word, from chips 1 and 3, are ORs of their
+  // four banks. No select signal crosses the read bus.
+  assign low_word  = bank_word[0] | bank_word[1] | bank_word[4] | bank_word[5];
+  assign high_word = bank_word[2] | bank_word[3] | bank_word[6] | bank_word[7];
 
   // Samples read as zero unless their status is valid or corrected.
   always_comb begin

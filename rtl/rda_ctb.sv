@@ -221,24 +221,27 @@ module rda_ctb #(
 
   logic [7:0]   bank_read;
   logic [7:0]   read_address;
-  logic [7:0]   bank_capture;
+  logic         bank_capture;
+  logic [7:0]   bank_select;
   logic [383:0] bank_data;
 
   for (genvar m = 0; m < 8; m++) begin : banks
     sram_bank #(
       .SIDE (1'(m % 2))
     ) bank (
-      .clk           (core_clk),
-      .test_enable   (scan_en),
-      .write         (sram_write[m / 2]),
-      .write_side    (sram_side[m / 2]),
-      .write_address (sram_addr[8*(m / 2) +: 8]),
-      .write_data    (sram_data[48*(m / 2) +: 48]),
-      .write_mask    (sram_mask[48*(m / 2) +: 48]),
-      .read          (bank_read[m]),
-      .read_address  (read_address),
-      .capture       (bank_capture[m]),
-      .read_data     (bank_data[48*m +: 48])
+      .clk            (core_clk),
+      .rst_n          (core_reset_n),
+      .test_enable    (scan_en),
+      .write          (sram_write[m / 2]),
+      .write_side     (sram_side[m / 2]),
+      .write_address  (sram_addr[8*(m / 2) +: 8]),
+      .write_data     (sram_data[48*(m / 2) +: 48]),
+      .write_mask     (sram_mask[48*(m / 2) +: 48]),
+      .read           (bank_read[m]),
+      .read_address   (read_address),
+      .capture        (bank_capture),
+      .capture_select (bank_select[m]),
+      .read_data      (bank_data[48*m +: 48])
     );
   end
 
@@ -259,6 +262,7 @@ module rda_ctb #(
     .bank_read            (bank_read),
     .read_address         (read_address),
     .bank_capture         (bank_capture),
+    .bank_select          (bank_select),
     .bank_data            (bank_data),
     .out_data             (out_data),
     .out_status           (out_status),

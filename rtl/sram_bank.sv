@@ -6,6 +6,7 @@ module sram_bank #(
   parameter logic SIDE = 1'b0
 ) (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        test_enable,
 
   input  logic        write,
@@ -17,6 +18,7 @@ module sram_bank #(
   input  logic        read,
   input  logic [7:0]  read_address,
   input  logic        capture,
+  input  logic        capture_select,
   output logic [47:0] read_data
 );
 
@@ -63,17 +65,33 @@ module sram_bank #(
   // Read capture register
   // ----------------------------------------------------------------
 
+  // The reader ORs the four banks of a word position, so a bank that
+  // is not selected in a capture cycle holds zero. capture comes in
+  // every capture cycle and capture_select only to the selected bank.
+  // A bank clocks when it is selected, and once more to clear; clear
+  // is low after reset until that first clearing capture.
   logic capture_clk;
+  logic clear;
+  logic load;
+
+  assign load = capture & (capture_select | ~clear);
 
   clock_gate capture_gate (
     .clk         (clk),
-    .enable      (capture),
+    .enable      (load),
     .test_enable (test_enable),
     .gated_clk   (capture_clk)
   );
 
   always_ff @(posedge capture_clk) begin
-    read_data <= sram_dout;
+    read_data <= sram_dout & {48{capture_select}};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      clear <= 1'b0;
+    else if (load)
+      clear <= ~capture_select;
   end
 
 endmodule

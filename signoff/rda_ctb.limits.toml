@@ -73,3 +73,9 @@ max = 14
 [[goal]]
 figure = "bench_max_window_cycles"
 max = 512
+
+# Outline agreed at RTL freeze: the bounding box of the L that 52% utilization
+# at floorplan gave for the frozen netlist (3.1475 mm2)
+[[goal]]
+figure = "die_area_um2"
+max = 3148000
