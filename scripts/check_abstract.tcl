@@ -16,6 +16,9 @@ set signal_layers  {Metal1 Metal2 Metal3 Metal4 Metal5}
 set supply_layer   TopMetal1
 set chip_layers    {TopVia2 TopMetal2}
 set south_ports    {s_axi_* core_clk reg_clk core_rst_n reg_rst_n scan_*}
+set test_ports     {scan_en scan_mode}
+set clock_ports    {core_clk core_rst_n reg_clk reg_rst_n}
+set coverage       0.99
 set required_ports {core_clk reg_clk core_rst_n reg_rst_n scan_en scan_mode out_valid out_ready}
 set tolerance      0.0005
 
@@ -383,6 +386,18 @@ dict for {owner shapes} $on_chip_layers {
     breach layers "$owner, which belongs to the chip ($shapes shapes)"
 }
 
+# Every signal layer is obstructed over the whole L.
+set outline_area [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
+foreach layer $signal_layers {
+    set covered 0.0
+    foreach shape [lsearch -all -inline -index 0 $obstructions $layer] {
+        set covered [expr {$covered + [polygon_area [lindex $shape 2]]}]
+    }
+    if {$covered < $coverage * $outline_area} {
+        breach layers [format "the obstructions on %s cover %.1f%% of the L" $layer [expr {100.0 * $covered / $outline_area}]]
+    }
+}
+
 # ------------------------------------------------------------------------------
 #  Pins
 # ------------------------------------------------------------------------------
@@ -495,6 +510,36 @@ foreach chip [lrange $chips 0 end-1] {
     if {$lowest <= $highest} {
         breach pins "link pins of chip $chip reach below those of chip $next"
     }
+}
+
+# South edge from the west: test pins, then clocks and resets, then the
+# register port.
+proc south_span {patterns} {
+    set xs {}
+    dict for {pin data} $::pins {
+        foreach pattern $patterns {
+            if {![string match $pattern $pin]} continue
+            foreach shape [dict get $data shapes] {
+                lassign [bounds [lindex $shape 2]] x0 y0 x1 y1
+                if {[near $y0 0]} {
+                    lappend xs [expr {($x0 + $x1) / 2.0}]
+                }
+            }
+        }
+    }
+    if {![llength $xs]} {
+        return {}
+    }
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+}
+set test_span  [south_span $test_ports]
+set clock_span [south_span $clock_ports]
+set axi_span   [south_span {s_axi_*}]
+if {[llength $test_span] && [llength $clock_span] && [lindex $test_span 1] >= [lindex $clock_span 0]} {
+    breach pins "clock and reset pins reach west of [join $test_ports " and "] on the south edge"
+}
+if {[llength $clock_span] && [llength $axi_span] && [lindex $clock_span 1] >= [lindex $axi_span 0]} {
+    breach pins "clock and reset pins reach east of the first s_axi_ pin on the south edge"
 }
 
 foreach use {POWER GROUND} {

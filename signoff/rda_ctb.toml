@@ -145,3 +145,29 @@ names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr
           "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]",
           "s_axi_wdata[31]"]
 reason = "addresses are word aligned, every write is a full word, and no writable register is wider than 16 bits"
+
+# ------------------------------------------------------------------------------
+#  Hand-off views
+# ------------------------------------------------------------------------------
+
+# make views writes them from the final database, and make views-copy puts the
+# copies under views/.
+[[rebuilt]]
+committed = "views/rda_ctb.lef"
+built     = "$results/views/rda_ctb.lef"
+
+[[rebuilt]]
+committed = "views/rda_ctb_slow_1p08V_125C.lib"
+built     = "$results/views/rda_ctb_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/rda_ctb_typ_1p20V_25C.lib"
+built     = "$results/views/rda_ctb_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "views/rda_ctb_fast_1p32V_m40C.lib"
+built     = "$results/views/rda_ctb_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "views/rda_ctb_pins.rst"
+built     = "$results/views/rda_ctb_pins.rst"

@@ -2,7 +2,7 @@
 #  abstract_faults.tcl      LEF abstract with a rectangle outline and misplaced pins
 # ==============================================================================
 
-set all_faults {rectangle link_order link_side out_in_notch topmetal2 supply_layer}
+set all_faults {rectangle link_order link_side out_in_notch clock_order topmetal2 metal3_open supply_layer}
 set faults [expr {[info exists ::env(FAULTS)] ? $::env(FAULTS) : $all_faults}]
 foreach fault $faults {
     if {$fault ni $all_faults} {
@@ -63,6 +63,12 @@ if {"out_in_notch" in $faults} {
     puts "out_in_notch: out_valid moved to the notch's west edge at x = $notch_x"
 }
 
+# Clock pin west of the test pins
+if {"clock_order" in $faults} {
+    edit_pin core_clk {RECT\s+[^;]+;} {RECT 20.1 0 20.4 1 ;}
+    puts "clock_order: core_clk moved to x = 20.1 on the south edge"
+}
+
 # TopMetal2 obstruction
 if {"topmetal2" in $faults} {
     set obstruction [string first "  OBS\n" $text]
@@ -71,6 +77,14 @@ if {"topmetal2" in $faults} {
     }
     set text [string replace $text $obstruction $obstruction+5 "  OBS\n    LAYER TopMetal2 ;\n      RECT 10 10 20 20 ;\n"]
     puts "topmetal2: a TopMetal2 obstruction added"
+}
+
+# Metal3 left open
+if {"metal3_open" in $faults} {
+    if {![regsub {\n    LAYER Metal3 ;\n\s+(RECT|POLYGON) [^;]+;} $text "" text]} {
+        error "$::env(GOOD_LEF) has no Metal3 obstruction"
+    }
+    puts "metal3_open: the Metal3 obstruction removed"
 }
 
 # Supply pin below TopMetal1
