@@ -144,6 +144,41 @@ launching register's clock-to-output covers. The write path gives up the same
 for. The advance shrinks with the tree delay at the fast corner, and what hold
 remains there is repaired with buffers (section 8.5).
 
+2.5 Clock tree budget
+---------------------
+
+The core_clk tree is built to the budget below at the slow corner, measured
+over every register clock pin as the mean of the early and late arrival.
+scripts/clock_report.tcl fails a database that exceeds it.
+
+==========================  ===============  ================================
+Figure                      Budget           Derived from
+==========================  ===============  ================================
+Insertion delay, latest     4.0 ns           derate cost 0.4 ns (5.6% of
+                                             the period)
+Skew, latest less earliest  0.8 ns           hold cost at the fast corner
+Fanout of a tree net        8                Liberty fanout limit
+Clock slew, typical corner  150 ps           sign-off clock slew limit
+==========================  ===============  ================================
+
+The 5% derate acts on the launch and the capture clock path beyond their
+common point. The branches of this tree part near the root, so between distant
+registers the derate costs up to 10% of the insertion delay, and 4.0 ns keeps
+that within 0.4 ns. Skew costs setup only on the few paths whose ends lie on
+distant branches, and it costs hold on every short path between such branches.
+At the fast corner the tree runs at about 0.45 of its slow delay, so 0.8 ns at
+the slow corner becomes about 0.36 ns of hold, or three to four hold buffers on
+the worst short paths, which the 8% bound on hold-buffer area allows. The SRAM
+clock taps (section 2.4) and the reg_clk delay chain are outside the register
+figures and are reported beside them.
+
+The flow meets the budget in four steps after the tree builder. Each clock
+gate is first moved to the centre of its registers, so that a gated branch
+starts among its loads. Every tree net over fanout 8 is split into groups
+of eight at most, each on a buffer of its own. Gated branches are then trimmed
+toward the mean register arrival, and leaf buffers of the free tree that
+come more than 0.15 ns late are moved onto an earlier tap within 600 um.
+
 3 Floorplan
 ===========
 

@@ -71,6 +71,76 @@ proc driver_of {net} {
 }
 
 # ------------------------------------------------------------------------------
+# Clock fanout
+# ------------------------------------------------------------------------------
+
+# The tree builder hangs every cluster of a small gated clock on its root
+# buffer, which gave root nets of 16 and 32 buffers in the first passes. Each
+# clock net over the kit's fanout limit has its loads split by halves along
+# the wider side of their box until each group fits, and each group gets a
+# buffer at its centre. Antenna diodes are no load.
+set split_limit  8
+set split_buffer sg13g2_buf_8
+
+proc clock_net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+        lassign [$iterm getAvgXY] valid x y
+        lappend loads [list $iterm $x $y]
+    }
+    return $loads
+}
+
+proc split_groups {loads limit} {
+    if {[llength $loads] <= $limit} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+           [split_groups [lrange $sorted $half end] $limit]
+}
+
+proc split_clock_nets {} {
+    global split_limit split_buffer
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $split_buffer]
+    set inserted 0
+    set pending [lmap net [$block getNets] {
+        expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}
+    }]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        set loads [clock_net_loads $net]
+        if {[llength $loads] <= $split_limit} continue
+        foreach group [split_groups $loads $split_limit] {
+            set buffer [odb::dbInst_create $block $master clock_split_$inserted]
+            set branch [odb::dbNet_create $block clock_split_net_$inserted]
+            $branch setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $branch
+            foreach load $group {
+                [lindex $load 0] disconnect
+                [lindex $load 0] connect $branch
+            }
+            set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            incr inserted
+        }
+        lappend pending $net
+    }
+    puts "clock fanout: $inserted buffers inserted"
+}
+
+# ------------------------------------------------------------------------------
 # Branch trim
 # ------------------------------------------------------------------------------
 
@@ -238,4 +308,75 @@ proc sram_advance_error {} {
         set worst [expr {max($worst, abs($advance - $sram_advance))}]
     }
     return $worst
+}
+
+# ------------------------------------------------------------------------------
+# Late leaves
+# ------------------------------------------------------------------------------
+
+# Leaves of the free core_clk tree far from the root came up to 0.55 ns after
+# the mean register arrival, among them the output port registers, whose leaf
+# hung on a 1,200 um wire across the SRAM block. A leaf buffer late by more
+# than the trim limit is moved onto an earlier tap of the free tree within
+# reach, the one whose arrival plus the leaf's own branch delay and a wire
+# allowance comes nearest the mean.
+set leaf_reach       600.0
+set leaf_wire_delay  0.2
+
+proc rehang_late_leaves {} {
+    global trim_limit leaf_reach leaf_wire_delay
+
+    set block [ord::get_db_block]
+    set latencies [core_latencies]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+    set reach [ord::microns_to_dbu $leaf_reach]
+    set per_dbu [expr {$leaf_wire_delay / [ord::microns_to_dbu 1000.0]}]
+    set taps [clock_taps]
+    set times [lmap tap $taps {clock_arrival [lindex $tap 1] slow}]
+
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm X] getNet]
+        set input [[$inst findITerm A] getNet]
+        if {$output eq "NULL" || $input eq "NULL"} continue
+        set driver [driver_of $input]
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+        set registers {}
+        set others 0
+        foreach iterm [$output getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[[$iterm getMTerm] getName] eq "CLK" \
+                && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+                lappend registers [stripped "[[$iterm getInst] getName]/CLK"]
+            } else {
+                incr others
+            }
+        }
+        if {![llength $registers] || $others} continue
+        set late [mean_of $registers $latencies]
+        if {$late eq "" || $late - $mean < $trim_limit} continue
+
+        set branch_delay [expr {$late - [clock_arrival [stripped "[$inst getName]/A"] slow]}]
+        lassign [[$inst findITerm A] getAvgXY] valid pin_x pin_y
+        set best ""
+        set best_score [expr {$late - $mean}]
+        foreach tap $taps time $times {
+            lassign $tap net tap_driver tap_x tap_y
+            if {$net eq $input || $net eq $output} continue
+            set distance [expr {abs($tap_x - $pin_x) + abs($tap_y - $pin_y)}]
+            if {$distance > $reach} continue
+            if {[llength [$net getITerms]] > 8} continue
+            set score [expr {abs($time + $branch_delay + $distance * $per_dbu - $mean)}]
+            if {$score < $best_score - 0.05} {
+                set best_score $score
+                set best $net
+            }
+        }
+        if {$best eq ""} continue
+        [$inst findITerm A] disconnect
+        [$inst findITerm A] connect $best
+        incr moved
+    }
+    puts [format "late leaves: mean %.3f ns, %d leaf buffers moved to earlier taps" $mean $moved]
 }

@@ -26,6 +26,39 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+
+# The placer puts a clock gate beside its enable logic, which can be far from
+# its registers. The packer's word gate stood 600 um from the SRAM write
+# registers that it clocks, and that branch came 0.8 ns late. Each gate moves
+# to the centre of its registers, so that its branch starts among them. The
+# enable, which has most of a cycle, takes the long wire instead.
+set moved 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] valid x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {$count == 0} continue
+    lassign [$inst getLocation] x y
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+    if {abs($centre_x - $x) + abs($centre_y - $y) < [ord::microns_to_dbu 50.0]} continue
+    $inst setLocation $centre_x $centre_y
+    incr moved
+}
+puts "clock gates: $moved moved to the centre of their registers"
+detailed_placement
+
+# ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
 
@@ -43,6 +76,7 @@ clock_tree_synthesis \
     -balance_levels \
     -repair_clock_nets \
     -dont_use_dummy_load
+split_clock_nets
 
 # Clock nets get wire parasitics only once their clocks are propagated.
 set_propagated_clock [all_clocks]
@@ -58,6 +92,11 @@ estimate_parasitics -placement
 # and again at global route, whose wire estimate comes closer to extraction.
 for {set round 0} {$round < 2} {incr round} {
     trim_branches
+    estimate_parasitics -placement
+}
+
+for {set round 0} {$round < 2} {incr round} {
+    rehang_late_leaves
     estimate_parasitics -placement
 }
 

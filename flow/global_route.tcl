@@ -73,6 +73,7 @@ detailed_placement
 for {set round 0} {$round < 2} {incr round} {
     global_route -start_incremental
     trim_branches 0
+    rehang_late_leaves
     tap_srams
     detailed_placement
     set overflow [route_globally -end_incremental]

@@ -9,6 +9,33 @@ load_stage $results_dir/2_floorplan.odb
 set_routing_layers -signal [join $signal_layers -]
 
 # ------------------------------------------------------------------------------
+# East strip
+# ------------------------------------------------------------------------------
+
+# The strip between the SRAM block and the east edge of the lower leg holds
+# the output registers and receives the read data from the pair channels.
+# The tree, hold and repair buffers added after placement took it from 54.5%
+# to 61.4% in the first passes, over the floorplan's bound of 60%. A partial
+# blockage holds global placement there to 50% (the option takes percent),
+# and leaves room for them.
+set east_strip_density 50
+set block_right  0
+set block_bottom 1e9
+set block_top    0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set block_right  [expr {max($block_right, [ord::dbu_to_microns [$box xMax]])}]
+    set block_bottom [expr {min($block_bottom, [ord::dbu_to_microns [$box yMin]])}]
+    set block_top    [expr {max($block_top, [ord::dbu_to_microns [$box yMax]])}]
+}
+set core_box [[ord::get_db_block] getCoreArea]
+set core_right [ord::dbu_to_microns [$core_box xMax]]
+set halo 20.0
+create_blockage -region [list [expr {$block_right + $halo}] [expr {$block_bottom - $halo}] \
+    $core_right [expr {$block_top + $halo}]] -max_density $east_strip_density
+
+# ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
 
@@ -16,6 +43,14 @@ set_routing_layers -signal [join $signal_layers -]
 # Global routing of this placement leaves Metal2 and Metal3 under half full,
 # so the placer's own congestion mode, which inflates cells, is left off.
 global_placement -density 0.60 -pad_left 1 -pad_right 1 -timing_driven
+
+# The detailed placer takes a partial blockage for a full one, and fails to
+# legalize the strip's cells (DPL-0036), so it goes once the cells are spread.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Scan chains
@@ -97,7 +132,7 @@ estimate_parasitics -placement
 # net unbuffered. Shift mode needs the same tree for all flip-flops, so the
 # case analysis is lifted while the nets are repaired.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10
+repair_design -slew_margin 10 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 
 repair_timing -setup -repair_tns 100

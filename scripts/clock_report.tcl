@@ -55,6 +55,12 @@ set clocks       {core_clk reg_clk}
 set sram_clock   core_clk
 set fanout_limit 8
 
+# Tree budget of the design specification, held at the slow corner only:
+# the latest register arrival and the spread of register arrivals.
+set budget_corner    slow
+set insertion_budget 4.0
+set skew_budget      0.8
+
 set odb_path  [setting ODB ""]
 set corner    [setting CORNER ""]
 set spef_path [setting SPEF ""]
@@ -365,6 +371,14 @@ foreach clock $clocks {
 
     lappend lines [format "%-10s %7d %7d %7d %9.3f %9.3f %9.3f %9.3f" \
         $clock [llength $arrivals] $buffers $gates $minimum $average $maximum $skew]
+    if {$corner eq $budget_corner} {
+        if {$maximum > $insertion_budget} {
+            lappend failures [format "%s: insertion delay %.3f ns over the budget of %.2f ns" $clock $maximum $insertion_budget]
+        }
+        if {$skew > $skew_budget} {
+            lappend failures [format "%s: skew %.3f ns over the budget of %.2f ns" $clock $skew $skew_budget]
+        }
+    }
     lappend figures \
         [format "%s_%s_sinks %d"               $clock $corner [llength $arrivals]] \
         [format "%s_%s_insertion_min_ns %.3f"  $clock $corner $minimum] \
