@@ -32,32 +32,41 @@ statement that would mislead the implementation or the testbench.
 3 Runs
 ======
 
-The status of each finding rests on the runs below. The RTL of the placement
-is the RTL of the bench run.
+The status of each finding rests on the runs below. The run table and its
+records give the figures of each run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 9 57
+   :widths: 26 9 65
 
    * - Run
      - Commit
      - Result
-   * - ``signoff run signoff/rda_ctb.toml --only
-       lock,design,bench,coverage,mutants``
-     - 464fbcb
-     - Pass. All 11 bench runs pass, with a worst latency of 11 cycles and
-       512 cycles a window. 27 of 30 mutants are killed (18 of 20 in control
-       logic), and coverage is 98.8% of lines and 97.2% of branches.
-   * - Placement P4
-     - a4fa089
-     - 52.0% utilization at floorplan, 35,754 cells after scan replacement at
-       DESKEW_DEPTH 9
-   * - Global route trial of P3
+   * - Full pass R1 (placement P4)
      - \-
-     - No overflow (earlier RTL at DESKEW_DEPTH 16)
+     - 25 of 30 sign-off checks pass. Setup misses by 1.249 ns on the read
+       bus and hold by 0.373 ns (slow) and 0.211 ns (fast).
+   * - Full pass R2 (placement P4)
+     - 4c1561d
+     - 26 of 30 sign-off checks pass, with no DRC, LVS, antenna or router
+       marker. All 11 bench runs pass, with a worst latency of 11 cycles and
+       512 cycles a window. 27 of 30 mutants are killed (18 of 20 in control
+       logic), and coverage is 99.0% of lines and 97.6% of branches. Setup
+       misses by 0.946 ns on the read bus and hold by 0.089 ns (slow) and
+       0.037 ns (fast).
+   * - Bench of the read bus change
+     - 0670635
+     - All 11 bench runs pass with a latency of 11 cycles. No coverage or
+       mutant figure is recorded for this commit.
+   * - Placement P5
+     - 7e0cd94
+     - RTL of 0670635. 36,179 cells after scan replacement at DESKEW_DEPTH 9,
+       52.1% utilization at floorplan in the fixed outline, WNS +0.027 ns at
+       the slow corner with ideal clocks.
 
-The clock tree, routing and the full sign-off run, hold at both corners
-included, have not been run on the current RTL.
+R1 and R2 were built from the RTL of the freeze. The current RTL, with the
+read bus as an OR of cleared banks, has been placed (P5), and no full pass of
+it is recorded yet. The bench has not changed since R2.
 
 The bench runs are workload, link_errors, skew, chips, enables, backpressure,
 stalls, windows, axi, resets and lock. A finding is covered by a run when that
@@ -177,9 +186,10 @@ The findings and their answers are listed below.
      - The core is derived for 52% from the cell area and redrawn from the
        synthesised area, which also sets DESKEW_DEPTH (design specification,
        sections 3.1 and 8.1).
-     - Covered by placement P4 of the current RTL, with 52.0% utilization at
-       floorplan and 35,754 cells after scan replacement at DESKEW_DEPTH 9.
-       The count stays above the planned 31,000 (design specification,
+     - Covered by placement P5 of the current RTL, with 36,179 cells after
+       scan replacement at DESKEW_DEPTH 9 and 52.1% utilization at floorplan
+       in the outline fixed at RTL freeze (bounding box 3,147,476 um2). The
+       count stays above the planned 31,000 (design specification,
        section 6.3).
    * - DR-9
      - The fanout limit of 8 needs about 3,500 buffers (38,000 um2) on the
@@ -189,9 +199,12 @@ The findings and their answers are listed below.
      - The buffers have a budget line, chip 2 spreads into the upper
        leg, and each region stays under 60% at floorplan (design
        specification, sections 3.2 and 8.2).
-     - Covered by placement P4, with region densities after placement of
-       47.4% (upper leg), 48.0% (west of the lower leg), 45.9% (south strip)
-       and 54.5% (east strip).
+     - Placement P5 has region densities of 49.5% (upper leg), 50.0% (west of
+       the lower leg), 50.6% (south strip) and 28.9% (east strip). After
+       routing R2 had the east strip at 61.4%, over 60%, and global placement
+       now holds that strip to 50%. In P5 chip 2 stands mostly in the west of
+       the lower leg (91% of its flip-flops). Open until a routed run of P5 or
+       later keeps every region under 60%.
    * - DR-10
      - Read data could not pass the inside corner to the east, because the
        notch lay above it and the halos of the pairs left only a 40 um gap
@@ -202,8 +215,12 @@ The findings and their answers are listed below.
        corner with its output registers along the east edge, pair channels are
        60 um and the rows 60 um apart (design specification, section 3.3).
      - Global route of P4 in runs R1 and R2 without overflow (reserves of
-       0.40 on Metal3 and 0.10 on Metal5). The read bus still misses setup by
-       0.946 ns in R2, so the channel is routable but not yet fast enough. No
+       0.40 on Metal3 and 0.10 on Metal5). The read bus missed setup by
+       0.946 ns in R2. It is now an OR of cleared banks (0670635), and P5
+       meets setup with ideal clocks (+0.027 ns). In the fixed outline the
+       south strip is 89.62 um high and the rows are 57.76 um apart after
+       the snap to the row grid (design specification, sections 3.1 and
+       3.3). Open until a routed run of the current RTL meets setup. No
        congestion picture was made.
    * - DR-11
      - At the low end of the sizing range, a DESKEW_DEPTH of 8 left no spare
@@ -307,9 +324,11 @@ The findings and their answers are listed below.
        specification, section 4.3, and design specification, sections 4.3 and
        5.4).
      - The handover model fails on "window emitted twice" with
-       ADOPT_CLOSES=true (tests/cases/model_faults.sh). Bench case planned.
-       The window jump of run windows follows three idle windows, so no
-       written window is in progress when the new one is adopted.
+       ADOPT_CLOSES=true (tests/cases/model_faults.sh). Run windows makes
+       chip 1 send idle words with its links locked from group 3 of window 11
+       to the end of window 12, so it times out in window 11, and its group 1
+       of window 13 adopts that window. The bench checks that window 11
+       leaves once. Covered by run windows.
    * - M-2
      - A read of a chip's bank that was still in the reader's address register
        at a take-back reached the macro after its port had passed to the
@@ -319,10 +338,11 @@ The findings and their answers are listed below.
        the address register (design specification, sections 5.9 and 6.2).
      - The reader_pipeline model fails on "data of a taken-back bank captured
        as valid" with KILL_ON_TAKE_BACK=false (tests/cases/model_faults.sh).
-       Run backpressure checks the overrun beat by beat against the reference
-       model. Covered by run backpressure in the cycle where its stall puts
-       the take-back. A take-back in each pipeline cycle is shown only by the
-       model.
+       Run backpressure places the take-back in the release cycle of the
+       banks of chips 2 and 3, one cycle before it, and with beats 467 and 480
+       in the address register, and checks every beat against the reference
+       model. Covered by run backpressure at these points. A take-back in each
+       pipeline cycle is shown only by the model.
    * - M-3
      - A bank released before its last read was captured could be taken back
        while that read was still in the address register or at the macro

@@ -15,9 +15,17 @@ at half the core clock gives access to enables, SYNC, status and counters. The
 block is one flat hardened level in IHP SG13G2 at 140 MHz, built from the
 approved cell list, with eight SRAM macros and an L-shaped outline.
 
+At DESKEW_DEPTH 9 the synthesised netlist holds 36,179 standard cells after
+scan replacement, 7,703 of them scan flip-flops, against the 31,000 cells of
+the plan (placement P5, commit 7e0cd94). Section 6.3 gives the reason for the
+difference and for the depth.
+
 The RTL is frozen at the state that the first full pass (run R1) was built
 from. A later RTL change needs a reason from a report, a review finding or a
-failing test, and its commit names that reason.
+failing test, and its commit names that reason. One such change has been made
+since the freeze. The bank select missed setup by 0.946 ns on the read bus in
+run R2, so each bank now loads zero when it is not read, and the reader takes
+the OR of the banks instead of selecting one (section 4.2).
 
 Everything seen at the ports and registers is given in the interface
 specification. This document gives the units, the internal timing, the
@@ -186,133 +194,220 @@ come more than 0.15 ns late are moved onto an earlier tap within 600 um.
 -------------------------
 
 The block is an L. The uplink serializer and its PLL take the north-east corner
-of the bounding box, a notch of 40% of its width and 45% of its height, so the L
-covers 82% of the box. The notch is a hole in the die. Die and core are drawn as
-polygons, and no cell, wire or grid shape is placed inside the notch.
+of the bounding box, a notch of 40% of its width and 45% of its height. The
+notch is a hole in the die. Die and core are drawn as polygons, and the notch
+carries a placement blockage and an obstruction on every routing layer, so no
+cell, wire or grid shape is placed in it.
 
 The core is sized for 52% utilization, counted as standard-cell and macro area
 over the core area of the L at floorplan, after scan replacement and before any
-buffering. The figures below are first-cut estimates (29,100 cells at
-DESKEW_DEPTH 16, about 8,150 of them flip-flops). They are replaced by the
-synthesised area, which also sets DESKEW_DEPTH and the final outline.
+buffering. The synthesised netlist at DESKEW_DEPTH 9 gives the areas below
+(floorplan report of placement P5, commit 7e0cd94).
 
-===============================  ======================================  ============
-Item                             Basis                                   Area
-===============================  ======================================  ============
-Scan flip-flops                  8,150 x 63.5 um2 (sg13g2_sdfrbpq_1)     0.518 mm2
-Other cells                      21,000 x 11.5 um2 (mean, first cut)     0.242 mm2
-SRAM macros                      8 x (596.48 x 118.78 um)                0.567 mm2
-Cells and macros                                                         1.326 mm2
-Core area of the L               1.326 mm2 / 0.52                        2.550 mm2
-Bounding box                     2.550 mm2 / 0.82                        3.110 mm2
-===============================  ======================================  ============
+===============================  ========================================  ============
+Item                             Basis                                     Area
+===============================  ========================================  ============
+Scan flip-flops                  7,703 x 63.50 um2 (sg13g2_sdfrbpq_1)      0.489 mm2
+Clock gates                      291 x 30.85 um2 (sg13g2_slgcp_1)          0.009 mm2
+Other cells                      28,185 cells, mean 8.4 um2                0.237 mm2
+Standard cells                   36,179 cells                              0.736 mm2
+SRAM macros                      8 x (596.48 x 118.78 um)                  0.567 mm2
+Cells and macros                                                           1.302 mm2
+Core area of the L needed        1.302 mm2 / 0.52                          2.505 mm2
+===============================  ========================================  ============
 
-The height is set by the lower leg, which must hold two rows of SRAM pairs
-(2 x 297.6 um with a 60 um gap), their halos and a 100 um south strip, about
-800 um in all. At 55% of the height this gives 1,462 um, and the width follows
-from the box area. The resulting shapes are listed below in core coordinates,
-with the origin at the south-west corner.
+The outline is fixed at the figures that the frozen netlist gave at RTL
+freeze. Its core keeps the aspect ratio of the first cut (2,130 : 1,462), and
+its notch is 40% of the die width and 45% of the die height, both rounded to
+the site (0.48 um) and row (3.78 um) grid. The smallest such core that held
+the frozen netlist at 52% has 384 rows, which gives the figures below. The
+bounding box is within the agreed outline limit of 3,148,000 um2, and the
+current netlist, with the read bus change made after the freeze, fills 52.1%
+of the core.
 
-==================  ===================  =======================
-Shape               Size                 Position
-==================  ===================  =======================
-Bounding box        2,130 x 1,462 um     (0, 0) to (2,130, 1,462)
-Notch               852 x 658 um         (1,278, 804) to (2,130, 1,462)
-Upper leg           1,278 x 658 um       (0, 804) to (1,278, 1,462)
-Lower leg           2,130 x 804 um       (0, 0) to (2,130, 804)
-==================  ===================  =======================
+=======================  ============================  ======================
+Figure                   Basis                         Value
+=======================  ============================  ======================
+Core bounding box        4,406 sites x 384 rows        2,114.88 x 1,451.52 um
+Core notch               1,779 sites x 176 rows        853.92 x 665.28 um
+Core area of the L       box less notch                2,501,695 um2
+Margin, x and y          21 sites, 3 rows              10.08 um, 11.34 um
+Die bounding box         core box plus two margins     2,135.04 x 1,474.20 um
+Die bounding box area                                  3,147,476 um2
+Die area of the L        box less notch                2,579,379 um2
+Utilization              1.302 mm2 / 2.502 mm2         52.1%
+=======================  ============================  ======================
 
-The L then has 2.554 mm2 of core, and the first-cut utilization is 51.9%. The
-inside corner is at (1,278, 804). The flow takes the 40% and 45% of the die
-outline, snaps the core to the site and row grid and keeps a margin of about
-10 um between the core and every edge of the die, the notch included. The core
-notch therefore comes out about 10 um larger each way than the figures above,
-and the utilization that the floorplan check reports is the one that counts.
+The notch takes 176 rows (45.1% of the die height) and 1,779 sites (40.0% of
+the die width). The lower leg of the core keeps 208 rows (786.24 um), which
+hold the macro block of section 3.3 (two rows of SRAM pairs of 297.56 um with
+57.76 um between them), a 20 um halo above and below the block, 3.74 um left
+by snapping the macros to the rows, and a south strip of 89.62 um.
+
+The shapes are listed below in block coordinates, with the origin at the
+south-west corner of the die. These are the coordinates of the LEF abstract
+and of the integration notes.
+
+=================  =======================  ============================================
+Shape              Size (um)                Extent (um)
+=================  =======================  ============================================
+Die bounding box   2,135.04 x 1,474.20      (0, 0) to (2,135.04, 1,474.20)
+Die notch          853.92 x 665.28          (1,281.12, 808.92) to (2,135.04, 1,474.20)
+Core bounding box  2,114.88 x 1,451.52      (10.08, 11.34) to (2,124.96, 1,462.86)
+Core notch         853.92 x 665.28          (1,271.04, 797.58) to (2,124.96, 1,462.86)
+=================  =======================  ============================================
+
+The core keeps the margin from every edge of the die, the notch edges
+included, so the inside corner of the core is at (1,271.04, 797.58) and that
+of the die at (1,281.12, 808.92).
 
 3.2 Regions
 -----------
 
-Data flows from west to east in chip order. The aligners stand along the west
-edge next to their pins, chip 0 at the north. The deskew buffers, decoder and
-packer of each chip stand east of its aligners. Chips 0 and 1 use the upper
-leg. Chip 3 uses the west part of the lower leg, and chip 2 shares that part and
-the south of the upper leg. bank_reader stands at the east end of the south
-strip, and its output registers stand along the east edge of the lower leg by
-the out_* pins. axil_regfile, core_config and the counter read multiplexer stand
-in the south strip by the s_axi_* pins.
+Data flows from west to east in chip order. The links enter on the west edge,
+chip 0 at the north, the SRAM pairs fill the middle of the lower leg, and the
+vector output leaves on the east edge of the lower leg. The flow fixes no unit
+to a region. Global placement places each unit from its connections to the
+pins and the macros, and the regions below are used to hold the density.
+Their bounds follow the core, the inside corner and the macro block grown by
+its halo.
 
-The regions and their planned densities at floorplan are given below. They hold
-the first-cut cell area of 0.73 mm2 outside the macro channels.
+The regions, their areas and their cell densities in placement P5 (commit
+7e0cd94) are given below. A density is the standard-cell area in the region
+over its area outside the macros, measured by scripts/utilization.tcl.
 
-=================  ===============================  =========  ===========
-Region             Bounds (um)                      Area       Density
-=================  ===============================  =========  ===========
-Upper leg          (0, 804) to (1,278, 1,462)       0.841 mm2  about 45%
-West lower leg     (0, 100) to (610, 804)           0.429 mm2  about 55%
-Macro block        (610, 100) to (1,953, 804)       0.945 mm2  channels only
-South strip        (0, 0) to (2,130, 100)           0.213 mm2  about 35%
-East strip         (1,953, 100) to (2,130, 804)     0.125 mm2  about 35%
-=================  ===============================  =========  ===========
+=================  ==========================================  =========  ==============
+Region             Bounds (um)                                 Area       Density, P5
+=================  ==========================================  =========  ==============
+Upper leg          (10.08, 797.58) to (1,271.04, 1,462.86)     0.839 mm2  49.5%
+West lower leg     (10.08, 100.96) to (599.68, 797.58)         0.411 mm2  50.0%
+Macro block        (599.68, 100.96) to (1,942.72, 797.58)      0.936 mm2  channels only
+South strip        (10.08, 11.34) to (2,124.96, 100.96)        0.190 mm2  50.6%
+East strip         (1,942.72, 100.96) to (2,124.96, 797.58)    0.127 mm2  28.9%
+=================  ==========================================  =========  ==============
 
-The band boundaries move with the synthesised areas so that each region stays
-under 60% at floorplan, because the fanout trees of section 8.2 add about
-38,000 um2 after placement.
+Every region must stay under 60% in each placed database, the final one
+included, because the clock trees, hold buffers and repair buffers come after
+placement. In run R2 they took the east strip from 54.5% at placement (P4) to
+61.4% after routing. Global placement therefore holds the east strip to 50%
+with a partial blockage, which is removed before legalization because the
+detailed placer takes it for a full one. The routed density of P5 has not
+been measured.
+
+The units came out of placement P5 as follows, judged by where their
+flip-flops stand.
+
+=================================  ==========================================
+Unit                               Placement in P5
+=================================  ==========================================
+Receive paths of chips 0 and 1     Upper leg
+Receive path of chip 2             West lower leg (91%), rest in the upper leg
+Receive path of chip 3             South strip (53%), west lower leg (35%)
+                                   and upper leg (12%)
+Read capture registers             Pair channels and their ends
+bank_reader control                Upper leg (79%)
+bank_reader select, skid buffer    East strip (73%) and east end of the
+and output registers               south strip, along the out_* pins
+axil_regfile and the register      South strip, by the s_axi_* pins
+strobes of core_config
+core_config values and counters    Upper leg
+=================================  ==========================================
 
 3.3 Macros and channels
 -----------------------
 
-The two banks of a chip form a pair. The macros of a pair are stacked, the
-upper one (side 0) in R0 and the lower one (side 1) mirrored (MX), so that the
-pin edges of both, which carry all signal pins, face a 60 um channel between
-them. That channel holds both read capture registers and the port
-multiplexers of sram_bank. A pair measures 596.48 x 297.56 um.
+The two banks of a chip form a pair. The macro has all its signal pins on one
+edge, the south edge in R0. The macros of a pair are stacked, the upper one
+(side 0) in R0 and the lower one (side 1) mirrored (MX), so that the pin edges
+of both face a 60 um channel between them. That channel holds the read capture
+registers and the port multiplexers of sram_bank. A pair measures
+596.48 x 297.56 um.
 
-The four pairs form one 2 x 2 block in the lower leg. The two columns are
-110 um apart, and that central channel is centred below the inside corner. The
-top row ends one halo below the notch, and the rows are 60 um apart. With the
-first-cut outline the pairs stand as follows.
+The four pairs form one 2 x 2 block in the lower leg. The central channel
+between the columns is 110 um wide before the snap to the site grid and is
+centred below the inside corner of the core. The top row ends one halo below
+the notch, and the bottom row stands 60 um below the top row. Both rows are
+then moved down to the row grid, which leaves 57.76 um between them. The
+macros stand as follows in placement P5, read from its floorplan database.
 
-=====  =======  ======  ======  ===========================
-Chip   Banks    Row     Column  Pair extent, um
-=====  =======  ======  ======  ===========================
-0      0, 1     top     west    x 627 to 1,223, y 486 to 784
-1      2, 3     top     east    x 1,333 to 1,929, y 486 to 784
-2      4, 5     bottom  west    x 627 to 1,223, y 129 to 426
-3      6, 7     bottom  east    x 1,333 to 1,929, y 129 to 426
-=====  =======  ======  ======  ===========================
+=====  ====  ======  ===========  =======================  =====================
+Chip   Bank  Side    Orientation  x (um)                   y (um)
+=====  ====  ======  ===========  =======================  =====================
+0      0     0       R0           619.68 to 1,216.16       655.06 to 773.84
+0      1     1       MX           619.68 to 1,216.16       476.28 to 595.06
+1      2     0       R0           1,326.24 to 1,922.72     655.06 to 773.84
+1      3     1       MX           1,326.24 to 1,922.72     476.28 to 595.06
+2      4     0       R0           619.68 to 1,216.16       299.74 to 418.52
+2      5     1       MX           619.68 to 1,216.16       120.96 to 239.74
+3      6     0       R0           1,326.24 to 1,922.72     299.74 to 418.52
+3      7     1       MX           1,326.24 to 1,922.72     120.96 to 239.74
+=====  ====  ======  ===========  =======================  =====================
 
-Read data leaves each pair channel toward the central channel, runs south in
-it to the south strip and east along the strip to bank_reader. Metal5 over the
-macros carries what the channels cannot.
+The channels that this leaves are listed below.
 
-Every macro has a halo of 20 um, macros are at least 40 um apart, and the
-channels that must stay open for routing carry soft placement blockages.
-Macros are placed only in R0 or MX, on the manufacturing grid.
+==========================  ==========  ===========================================
+Channel                     Width (um)  Extent (um)
+==========================  ==========  ===========================================
+Pair channel, top row       60.00       y 595.06 to 655.06, x 619.68 to 1,922.72
+Pair channel, bottom row    60.00       y 239.74 to 299.74, x 619.68 to 1,922.72
+Central channel             110.08      x 1,216.16 to 1,326.24, y 120.96 to 773.84
+Between the rows            57.76       y 418.52 to 476.28
+Above the top row           23.74       y 773.84 to 797.58 (core notch edge)
+==========================  ==========  ===========================================
+
+The pair channels of the two columns line up, so each row's channel runs
+through the central channel and opens on the east strip, where the reader's
+select and output registers stand. Metal5 over the macros carries what the
+channels cannot.
+
+Every macro has a halo of 20 um, in which the rows are cut and a placement
+blockage keeps cells out. The central channel and the gap between the rows
+carry soft placement blockages, which keep global placement out and leave
+room for buffers. Macros are placed only in R0 or MX, on the manufacturing
+grid, and are fixed (FIRM) before placement.
 
 3.4 Pins
 --------
 
-The pins are placed on the edges below, on Metal3 on the west and east edges
-and on Metal4 on the south edge. No pin is placed on the north edge or on the
-edges of the notch.
+The pins are placed on the edges below. No pin is placed on the north edge or
+on the edges of the notch. Pins are 0.3 um wide and 1.0 um deep. The positions
+are those of placement P5 in block coordinates.
 
-===============================  ===============  ==========================================
-Ports                            Edge             Order
-===============================  ===============  ==========================================
-link_data[63:0]                  West             Link 0 at the north end to link 15 at the
-                                                  south, one equal slot of the core height
-                                                  each, earliest bit first
-out_valid, out_ready,            East, lower leg  From the south end, in the order listed,
-out_first, out_last, out_bin,                     so the handshake stands by bank_reader
-out_window, out_status,                           and the data bits run north along the
-out_data                                          output registers
-scan_en, scan_mode, scan_in,     South            West end, below the chip 2 and 3 logic
-scan_out
-core_clk, core_rst_n,            South            East of the test pins
+===============================  ===============  ===================================================
+Ports                            Edge, layer      Position
+===============================  ===============  ===================================================
+link_data[63:0]                  West, Metal3     Link 0 at the north end to link 15 at the south,
+                                                  one slot of 1/16 of the core height (90.72 um)
+                                                  each. The four bits of a link are 4.2 um apart,
+                                                  bit 4k+3 (earliest) at the north. Link 0 spans
+                                                  y 1,411.20 to 1,423.80, link 15 y 50.40 to 63.00.
+out_valid, out_ready,            East, lower      From y 34.44 (out_valid) to y 774.48
+out_first, out_last, out_bin,    leg, Metal3      (out_data[79]) in the order listed, each bus from
+out_window, out_status,                           bit 0, about 6.2 um apart, so the handshake
+out_data                                          stands at the south end by the reader
+scan_en, scan_mode               South, Metal4    x 537.60 and 552.48
+core_clk, core_rst_n,            South, Metal4    x 575.04 to 605.28, in the order listed
 reg_clk, reg_rst_n
-s_axi_aw*, s_axi_w*, s_axi_b*,   South            East of the clocks, below the register
-s_axi_ar*, s_axi_r*                               file, in the order listed
-===============================  ===============  ==========================================
+s_axi_aw*, s_axi_w*, s_axi_b*,   South, Metal4    x 652.80 to 1,207.68, in the order listed, below
+s_axi_ar*, s_axi_r*                               the register file
+scan_in[k], scan_out[k]          South, Metal2    One pair for each chain, scan_out[k] about 4.8 um
+                                                  east of scan_in[k], at the centre of the chain's
+                                                  band (table below)
+===============================  ===============  ===================================================
+
+Chain k is stitched through the k-th eighth of the flip-flops counted from west
+to east, and its two pins stand at the centre of its band, estimated from the
+row area. The scan pins are on Metal2 because several of them fall among the
+Metal4 pins of the register port. They stand as follows.
+
+=====  =============  =====  =============
+Chain  scan_in x      Chain  scan_in x
+=====  =============  =====  =============
+0      79.68 um       4      703.68 um
+1      223.68 um      5      963.84 um
+2      367.68 um      6      1,225.44 um
+3      511.68 um      7      1,987.68 um
+=====  =============  =====  =============
 
 3.5 Routing layers and power grid
 ---------------------------------
@@ -322,17 +417,23 @@ supply rails. The macros block Metal1 to Metal4 over their area, so only Metal5
 crosses them. TopMetal1 carries the grid alone, and TopMetal2 is not used
 anywhere in the block because it belongs to the chip.
 
-The grid has three layers:
+The grid is made of the shapes below. Over each SRAM a macro grid of Metal5
+straps crosses and connects its Metal4 supply pins (VDD!, VDDARRAY! and VSS!).
+The TopMetal1 straps are the block's supply pins (VDD and VSS).
 
-* Metal1 rails along the standard-cell rows.
-* Metal5 horizontal straps over the whole core. Over each SRAM a macro grid of
-  the same straps crosses and connects its Metal4 supply pins (VDD!, VDDARRAY!
-  and VSS!).
-* TopMetal1 vertical straps, which are the block's supply pins (VDD and VSS).
+==========  =============================  =======  ============================
+Layer       Shapes                         Width    Pitch of one net
+==========  =============================  =======  ============================
+Metal1      Rails along the rows           0.44 um  Two rows (7.56 um)
+Metal5      Horizontal straps, whole core  1.2 um   20 rows (75.6 um)
+Metal5      Horizontal straps over SRAMs   2.0 um   40 um, three of each net
+TopMetal1   Vertical straps, 28 of each    3.0 um   75.6 um
+            net
+==========  =============================  =======  ============================
 
-Strap width and pitch are set in the power grid script to hold the static drop
-of section 8.6, and the Metal5 straps over the macros are kept narrow enough to
-leave Metal5 tracks for the read buses.
+VDD and VSS straps alternate at half the pitch of one net. The widths hold the
+static drop of section 8.6, and the Metal5 straps over the macros are kept
+narrow enough to leave Metal5 tracks for the read buses.
 
 4 Units
 =======
@@ -355,13 +456,18 @@ header_decoder     4       SEC-DED decode one lane a cycle, field and window
 chip_packer        4       48-bit bank words, written and dropped maps, window
                            close
 sram_bank          8       SRAM macro, port multiplexer, tied BIST pins,
-                           48-bit read capture register
+                           48-bit read capture register that loads zero when
+                           the bank is not read
+chip_receiver      4       Receive path of one chip (four aligners,
+                           chip_deskew, header_decoder, chip_packer) and its
+                           registered SYNC copy
 bank_reader        1       Bank ownership, wait set, timeout, read sequence,
-                           bank select, output buffer
+                           OR of the banks' read words, lane status, output
+                           buffer
 axil_regfile       1       AXI4-Lite slave on reg_clk
 core_config        1       Configuration registers and counter read multiplexer
 event_counter      50      16-bit saturating counter
-clock_gate         many    Wrapper of sg13g2_slgcp_1
+clock_gate         291     Wrapper of sg13g2_slgcp_1
 reset_sync         2       Two-stage reset synchroniser with scan bypass
 =================  ======  ===================================================
 
@@ -385,12 +491,28 @@ close_window[15:0],               is closed for close_window with its complete
 close_complete[31:0],             and dropped channel maps
 close_dropped[31:0]
 chip_live                         Chip enabled with one enabled locked link
+bank_read[7:0],                   Reader to the banks: read of bank m at
+read_address[7:0]                 {g, bin}. bank_read is combinational from
+                                  the reader's address register and stall
+bank_capture, bank_select[7:0]    Reader to the banks: capture strobe of
+                                  every capture cycle (combinational), and the
+                                  banks whose read is at the macro output
+bank_data[383:0]                  Capture registers of the eight banks to the
+                                  reader, 48 bits each
 wr_strobe, wr_addr[11:2],         Register file to core_config, held one
 wr_data[31:0]                     reg_clk cycle
 rd_addr[11:2], rd_data[31:0]      Register file to core_config and back,
                                   rd_data registered on core_clk
 core_in_reset                     Core reset state to the register file
 ================================  ==========================================
+
+A bank that is selected in a capture cycle loads its read word. A bank that is
+not selected loads zero once and then keeps its capture clock gated until it
+is selected again, and after a core reset the first capture cycle clears every
+bank that is not read. A beat reads one bank of each of two chips, so the
+reader forms the low word of the beat (chips 0 and 2) as the OR of banks 0, 1,
+4 and 5 and the high word (chips 1 and 3) as the OR of banks 2, 3, 6 and 7. No
+select signal crosses the read bus.
 
 4.3 Receive path rules
 ----------------------
