@@ -602,9 +602,11 @@ Otherwise                                           stored  stored
 
 For bin t, beat b reads address {g, t} (g = b mod 8) from the closed banks of
 chips 2h and 2h + 1 (h = b div 8) on the sides given by their closes, two
-macros a cycle. The bank select register picks the two words out of the eight
-capture registers, and the output register forms the beat of the interface
-specification, section 4.5. A window therefore reads each bank of chips 0 and 1
+macros a cycle. Each sram_bank loads its capture register only when it is
+selected in a capture cycle, and loads zero in the next capture cycle, so the
+low word is the OR of banks 0, 1, 4 and 5 and the high word the OR of banks 2,
+3, 6 and 7 (section 4.2). The select register holds the merged words, and the
+output register forms the beat of the interface specification, section 4.5. A window therefore reads each bank of chips 0 and 1
 last in beat 503 and each bank of chips 2 and 3 last in beat 511.
 
 5.3 Ownership
@@ -724,7 +726,9 @@ The models found the rules below, which the design follows.
 The models cover one chip pair, two groups of two bins, window numbers of two
 bits and a timeout without a cycle count. They leave out event counters,
 resets, header errors other than a missing window, the interface assumption on
-skew, and the SRAM clock advance.
+skew, and the SRAM clock advance. The reader model has one capture register a
+beat and no per-bank capture registers, so the clearing of unselected banks and
+the OR of section 5.2 are checked by the bench's data compare only.
 
 6 Internal timing
 =================
@@ -748,8 +752,8 @@ Cycle  Stage
 6      close_valid seen by the reader, start decided
 7      Reader address register drives the first read
 8      SRAM read data
-9      Read capture register
-10     Bank select register
+9      Read capture register of each bank, OR of the banks
+10     Select register
 11     Output register, first beat on out_valid
 =====  ============================================================
 
@@ -891,13 +895,16 @@ have the whole reg_clk period. The known long paths are planned as follows.
 =================================  =============================================
 Path                               Plan
 =================================  =============================================
-SRAM read to capture register      Capture register at the macro pin edge, SRAM
-                                   clock advance of section 2.4
+SRAM read to capture register      Capture register at the macro pin edge
+                                   behind the zero mask (NAND2 and inverter,
+                                   about 0.2 ns), SRAM clock advance of
+                                   section 2.4
 Read buses from the pairs to       One stage of up to about 1.6 mm through the
-bank_reader                        central channel and south strip, about 3 ns
+bank_reader                        pair channels, about 3 ns
                                    with repeaters
-Bank select                        Trees of sg13g2_mux2_1, since cells of four
-                                   or more inputs are not on the approved list
+Bank OR                            Four-input OR of each word bit from cells of
+                                   two and three inputs, with no select signal
+                                   across the read bus
 Header decoder                     Syndrome, correction and field checks, split
                                    over two stages if one does not close
 =================================  =============================================
