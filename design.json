@@ -63,7 +63,8 @@
       "+test=windows",
       "+test=axi",
       "+test=resets",
-      "+test=lock"
+      "+test=lock",
+      "+test=saturation"
     ]
   },
   "spec": "doc/interface.rst",

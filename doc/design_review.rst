@@ -14,8 +14,9 @@ eight SRAM macros and an L-shaped outline.
 
 The design was reviewed at the planning stage against the customer
 requirements, by working concrete cases through it and recomputing its budgets.
-Findings DR-1 to DR-13 come from the first review, and R2-1 to R2-6 from a
-second review after those fixes. M-1 to M-4 are the counterexamples of the
+Findings DR-1 to DR-13 come from the first review, R2-1 to R2-6 from a
+second review after those fixes, and R3-1 from a review of the change of the
+read bus to an OR of cleared banks (commit 0670635). M-1 to M-4 are the counterexamples of the
 bank hand-over models (design specification, section 5.9). Every finding is
 answered in the interface specification or the design specification, which the
 table cites by section. M-4 is a limitation that the design leaves open under
@@ -295,10 +296,16 @@ The findings and their answers are listed below.
      - Moderate
      - core_rst_n is synchronised at assertion as well as at release (design
        specification, section 2.2).
-     - Planned. Run resets asserts a core reset once, with a read at its first
-       edge, and both resets together once. It steps a reset through each
-       cycle of a read and a write only for reg_rst_n. The same sweep with
-       core_rst_n is missing.
+     - Run resets steps a core reset of the minimum length through 15
+       offsets of a register write and of a read, from one that ends before
+       the ready outputs rise to one that comes while the response waits to
+       be taken. After each it checks that a response given up to the second
+       core_clk edge of the reset stays OKAY, that an access in flight ends
+       with SLVERR and a waiting response is kept, that configuration,
+       window and counters are back at their reset values, that the ready
+       outputs stay low while the core is in reset, and an access in the
+       first reg_clk cycle after the release. A reset synchroniser with
+       asynchronous assertion fails the run. Covered by run resets.
    * - R2-6
      - The unit list and the hand-over rules disagreed on what a timeout does.
        One let the packer close its window on a timeout, the other counted the
@@ -367,3 +374,20 @@ The findings and their answers are listed below.
      - The handover model fails on "window emitted twice" with
        RESTARTS=true. The switch is not in tests/cases/model_faults.sh, and
        the bench has no case, because the case lies outside the assumption.
+   * - R3-1
+     - After the read bus became an OR of cleared banks, the design
+       specification still described a bank select register picking two
+       words out of eight (sections 5.2 and 6.1), planned the selection as
+       trees of mux2 cells and left the zero mask out of the SRAM read path
+       (section 8.3), and did not say that the reader model has no per-bank
+       capture registers (section 5.9).
+     - Minor
+     - The four sections now describe the OR, the zero mask and the model's
+       limit.
+     - The review worked reset, the first capture after it, stalls at each
+       stage, bubbles, a take-back during a read, an absent or lost chip, a
+       core reset in a window, scan and two windows back to back through the
+       RTL and found no functional fault. The bench's data compare covers the
+       OR in every run. The two assertions that the review suggested (a
+       cleared bank holds zero, at most one bank of a word position is
+       selected) are not in the bench.

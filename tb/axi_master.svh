@@ -10,6 +10,12 @@ longint      write_presented_cycle;
 longint      write_taken_cycle;
 longint      read_presented_cycle;
 longint      read_taken_cycle;
+longint      write_response_cycle;
+longint      read_response_cycle;
+
+// Fixed wait in reg_clk cycles before a response is taken, or -1 for a
+// random wait of up to two cycles
+int          response_wait;
 
 bit          axi_prev_bvalid;
 bit          axi_prev_bready;
@@ -74,14 +80,16 @@ task automatic axi_write(input logic [11:0] address, input logic [31:0] data,
       s_axi_wvalid = 1'b0;
     end
   end
-  write_taken_cycle = cycle;
+  write_taken_cycle    = cycle;
+  write_response_cycle = -1;
 
-  delay = random_below(3);
+  delay = (response_wait >= 0) ? response_wait : random_below(3);
   for (int patience = 0; ; patience++) begin
     if (!reg_rst_n) begin
       s_axi_bready = 1'b0;
       return;
     end
+    if (s_axi_bvalid === 1'b1 && write_response_cycle < 0) write_response_cycle = cycle;
     if (s_axi_bvalid === 1'b1 && delay <= 0) begin
       s_axi_bready = 1'b1;
       response     = s_axi_bresp;
@@ -129,14 +137,16 @@ task automatic axi_read(input logic [11:0] address, output logic [31:0] data,
       break;
     end
   end
-  read_taken_cycle = cycle;
+  read_taken_cycle    = cycle;
+  read_response_cycle = -1;
 
-  delay = random_below(3);
+  delay = (response_wait >= 0) ? response_wait : random_below(3);
   for (int patience = 0; ; patience++) begin
     if (!reg_rst_n) begin
       s_axi_rready = 1'b0;
       return;
     end
+    if (s_axi_rvalid === 1'b1 && read_response_cycle < 0) read_response_cycle = cycle;
     if (s_axi_rvalid === 1'b1 && delay <= 0) begin
       s_axi_rready = 1'b1;
       data         = s_axi_rdata;
@@ -200,15 +210,17 @@ task automatic expect_slverr_read(input logic [11:0] address);
     bench_error($sformatf("read of unmapped %h: response %b data %h", address, response, data));
 endtask
 
-task automatic check_counters();
+task automatic expect_counter(int index);
   logic [31:0] data;
 
-  for (int index = 0; index < COUNTERS; index++) begin
-    read_register(counter_address(index), data);
-    if (data > count_max[index] || data < count_min[index])
-      bench_error($sformatf("counter at %h reads %0d, expected %0d to %0d",
-                            counter_address(index), data, count_min[index], count_max[index]));
-  end
+  read_register(counter_address(index), data);
+  if (data > count_max[index] || data < count_min[index])
+    bench_error($sformatf("counter at %h reads %0d, expected %0d to %0d",
+                          counter_address(index), data, count_min[index], count_max[index]));
+endtask
+
+task automatic check_counters();
+  for (int index = 0; index < COUNTERS; index++) expect_counter(index);
 endtask
 
 // ----------------------------------------------------------------------------
@@ -221,7 +233,9 @@ always @(negedge core_clk) if (cycle % 2 == 1) begin
   bit in_core_reset;
   bit in_reg_reset;
 
-  in_core_reset = cycle >= core_reset_from + 4 && cycle <= core_reset_to;
+  // The core reset reaches axil_regfile through the two stages of its
+  // synchroniser, and the ready outputs follow on the next reg_clk edge.
+  in_core_reset = cycle >= core_reset_from + 4 && cycle <= core_reset_to + 3;
   in_reg_reset  = cycle >= reg_reset_from + 6 && cycle <= reg_reset_to;
 
   if (outputs_judged && (in_core_reset || in_reg_reset))

@@ -121,7 +121,7 @@ function automatic void accept_beat(longint now);
     data     = out_data[10 * sample +: 10];
 
     // Taken back by an overrun
-    if (exp_overrun[slot] && beat_index >= exp_cut_beat[slot] &&
+    if (exp_overrun[slot] && beat_index >= exp_cut_beat[slot] && exp_cut_chips[slot][chip] &&
         chip_taken_back(chip, exp_cut_beat[slot]))
       expected = {ST_LOST, 10'd0};
 

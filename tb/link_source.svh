@@ -242,6 +242,49 @@ function automatic int scheduled_group(int chip, longint slot, output int n);
 endfunction
 
 // ----------------------------------------------------------------------------
+// Packet stream
+// ----------------------------------------------------------------------------
+
+// Back-to-back copies of one packet a lane, the same on every chip, driven
+// without the schedule so that a run of a million cycles stays fast. The
+// reference model sees none of these words. The stream starts and ends on a
+// word boundary of links with no delay.
+localparam int PACKET_BITS = 10 * PACKET_WORDS;
+
+bit                     stream_on;
+longint                 stream_from;
+longint                 stream_to;
+logic [PACKET_BITS-1:0] stream_packet [4];
+
+function automatic void stream_setup(longint from_cycle, int packets, logic [49:0] flip);
+  stream_on   = 1;
+  stream_from = 5 * ((from_cycle + 4) / 5);
+  stream_to   = stream_from + longint'(PACKET_BITS) * longint'(packets) / 4;
+  if (packets % 2 != 0) bench_error("scenario: stream must hold an even number of packets");
+
+  /*verilator unroll_disable*/
+  for (int lane = 0; lane < 4; lane++) begin
+    logic [49:0] code;
+    code = header_encode(header_data(5'(lane), 16'd0, 6'd32)) ^ flip;
+    stream_packet[lane] = {code, {32{10'(10'h2a5 ^ lane)}}};
+  end
+endfunction
+
+function automatic logic [63:0] stream_links(longint now);
+  logic [63:0] value;
+  int          first;
+
+  first = int'((4 * (now - stream_from)) % PACKET_BITS);
+  /*verilator unroll_disable*/
+  for (int link = 0; link < LINKS; link++) begin
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 4; index++)
+      value[4 * link + 3 - index] = stream_packet[link % 4][PACKET_BITS - 1 - (first + index) % PACKET_BITS];
+  end
+  return value;
+endfunction
+
+// ----------------------------------------------------------------------------
 // Driver
 // ----------------------------------------------------------------------------
 
@@ -259,6 +302,7 @@ function automatic void source_reset();
   tx_sync_old    = SYNC_DEFAULT;
   tx_sync_new    = SYNC_DEFAULT;
   tx_sync_switch = 64'h7fff_ffff_ffff;
+  stream_on      = 0;
   word_error.delete();
 endfunction
 
@@ -267,6 +311,7 @@ endfunction
 function automatic logic [63:0] drive_links(longint now);
   logic [63:0] value;
 
+  if (stream_on && now >= stream_from && now < stream_to) return stream_links(now);
   value = '0;
   /*verilator unroll_disable*/
   for (int position = 0; position < 4 * LINKS; position++) begin

@@ -96,6 +96,7 @@ module rda_ctb_tb;
   longint      cycle;
   longint      cycle_limit;
   longint      end_cycle;
+  longint      tail_cycles;
   int          error_count;
   logic [31:0] random_state;
 
@@ -263,6 +264,7 @@ module rda_ctb_tb;
     stall_done        = 0;
     axi_prev_bvalid   = 0;
     axi_prev_rvalid   = 0;
+    response_wait     = -1;
     model_hold        = 1;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -271,11 +273,12 @@ module rda_ctb_tb;
     if (random_state == 0) random_state = 1;
     data_seed = mix(random_state);
 
+    tail_cycles = 0;
     source_reset();
     model_reset();
     checker_reset();
     setup_run();
-    cycle_limit = latest_frame_end(window_total - 1) + 3000;
+    cycle_limit = latest_frame_end(window_total - 1) + 3000 + tail_cycles;
 
     // Both resets are held high for four reg_clk cycles before they fall, so
     // that the reset synchronisers leave their random start state and every

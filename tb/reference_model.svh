@@ -77,6 +77,10 @@ bit          lane_corrected [LINKS];
 int          lane_channel   [LINKS];
 int          lane_length    [LINKS];
 
+// Set by a run for a lane that it disables after the header decode and
+// before the first sample pop, so that the cut packet writes nothing
+bit          cut_unwritten  [LINKS];
+
 // ----------------------------------------------------------------------------
 // Chip state
 // ----------------------------------------------------------------------------
@@ -100,7 +104,7 @@ bit          bank_corrected [CHIPS][32];
 bit          bank_dropped   [CHIPS][32];
 int          bank_length    [CHIPS][32];
 logic [9:0]  bank_data      [CHIPS][32][32];
-bit          bank_used      [CHIPS];
+bit          bank_used      [CHIPS];    // written or marked in the current window
 
 // ----------------------------------------------------------------------------
 // Reader state and expected windows
@@ -128,14 +132,16 @@ bit          exp_bound      [RING];
 longint      exp_frame_end  [RING];
 bit          exp_overrun    [RING];
 int          exp_cut_beat   [RING];
+logic [3:0]  exp_cut_chips  [RING];
 int          exp_length     [RING];
 int          ring_head;
 int          ring_count;
 
-// Overruns planned by a run: the window and the beat in the reader's address
-// register when the take-back is seen
+// Overruns planned by a run: the window, the beat in the reader's address
+// register when the take-back is seen, and the chips that take back
 logic [15:0] overrun_window [$];
 int          overrun_beat   [$];
+logic [3:0]  overrun_chips  [$];
 
 // ----------------------------------------------------------------------------
 // Reset
@@ -167,8 +173,9 @@ function automatic void model_reset();
     rx_locked[link]  = 0;
     rx_good[link]    = 0;
     rx_bad[link]     = 0;
-    rx_index[link]   = -1;
-    lane_state[link] = LANE_IDLE;
+    rx_index[link]      = -1;
+    lane_state[link]    = LANE_IDLE;
+    cut_unwritten[link] = 0;
   end
 
   /*verilator unroll_disable*/
@@ -185,6 +192,7 @@ function automatic void model_reset();
   decided_window.delete();
   overrun_window.delete();
   overrun_beat.delete();
+  overrun_chips.delete();
   ring_head  = 0;
   ring_count = 0;
 endfunction
@@ -340,6 +348,7 @@ function automatic void lane_unlock(int link, longint now, bit by_loss);
   if (lane_state[link] == LANE_WAITING) begin
     lane_state[link] = LANE_IDLE;
   end else if (lane_state[link] == LANE_MEMBER && !group_ended[chip][link % 4]) begin
+    if (lane_accepted[link] && !cut_unwritten[link]) bank_used[chip] = 1;
     lane_cut[link] = 1;
     if (!lane_header[link]) count_event(C_MISS + chip, now, 0);
     lane_end(link, now);
@@ -433,13 +442,14 @@ function automatic void try_decode(int chip, longint now);
   group_check_end(chip, now);
 endfunction
 
-function automatic void drop_header(int chip, int lane, longint now);
+function automatic void drop_header(int chip, int lane, longint now, bit by_window);
   int link;
   int g;
 
   link = 4 * chip + lane;
   g    = rx_tag_group[link];
   if (g >= 0) bank_dropped[chip][4 * g + lane] = 1;
+  if (!by_window && win_set[chip]) bank_used[chip] = 1;
   count_event(C_DROP + chip, now, 1);
 endfunction
 
@@ -460,7 +470,7 @@ function automatic void decode_lane(int chip, int lane, longint now, inout bit f
 
   if (outcome == HEADER_UNCORRECTABLE || data[42:37] != MARKER ||
       int'(channel) % 4 != lane || length > 32) begin
-    drop_header(chip, lane, now);
+    drop_header(chip, lane, now, 0);
     return;
   end
 
@@ -474,7 +484,9 @@ function automatic void decode_lane(int chip, int lane, longint now, inout bit f
     win_current[chip] = window;
     win_closed[chip]  = 0;
   end else if (window == win_current[chip] + 16'd1) begin
-    if (!win_closed[chip]) chip_close(chip, now + 8, 0);
+    // A window with nothing written or marked in it is not closed
+    if (!win_closed[chip] && bank_used[chip]) chip_close(chip, now + 8, 0);
+    else if (!win_closed[chip]) bank_clear(chip);
     win_current[chip] = window;
     win_closed[chip]  = 0;
   end else if (first_valid && unexpected_seen[chip] && unexpected_window[chip] == window) begin
@@ -487,7 +499,7 @@ function automatic void decode_lane(int chip, int lane, longint now, inout bit f
       unexpected_seen[chip]   = 1;
       unexpected_window[chip] = window;
     end
-    drop_header(chip, lane, now);
+    drop_header(chip, lane, now, 1);
     return;
   end
 
@@ -671,13 +683,21 @@ function automatic void reader_decide(longint now, bit by_timeout);
   exp_frame_end[slot] = pend_frame_end;
   exp_overrun[slot]   = 0;
   exp_cut_beat[slot]  = WINDOW_BEATS + 1;
+  exp_cut_chips[slot] = '0;
   exp_length[slot]    = WINDOW_BEATS;
   foreach (overrun_window[index])
     if (overrun_window[index] == pend_window) begin
-      exp_overrun[slot]  = 1;
-      exp_cut_beat[slot] = overrun_beat[index];
-      exp_length[slot]   = overrun_length(overrun_beat[index]);
+      exp_overrun[slot]   = 1;
+      exp_cut_beat[slot]  = overrun_beat[index];
+      exp_cut_chips[slot] = overrun_chips[index];
+      exp_length[slot]    = overrun_length(overrun_beat[index]);
     end
+
+  // A window taken back before its first beat shows nothing at the port
+  if (exp_length[slot] == 0) begin
+    ring_count--;
+    return;
+  end
   /*verilator unroll_disable*/
   for (int index = 0; index < content_words; index++)
     exp_content[4096 * slot + index] = pend_content[index];
@@ -687,9 +707,10 @@ endfunction
 // Overrun
 // ----------------------------------------------------------------------------
 
-function automatic void plan_overrun(logic [15:0] window, int beat);
+function automatic void plan_overrun(logic [15:0] window, int beat, logic [3:0] chips = 4'hf);
   overrun_window.push_back(window);
   overrun_beat.push_back(beat);
+  overrun_chips.push_back(chips);
 endfunction
 
 // A chip still holds its bank at the take-back if the last read of it

@@ -95,6 +95,7 @@ function automatic void setup_run();
     "axi":          setup_axi();
     "resets":       setup_resets();
     "lock":         setup_lock();
+    "saturation":   setup_saturation();
     default: begin
       bench_error($sformatf("unknown run %s", test_name));
       schedule_windows(1, 16'd0, 50);
@@ -112,6 +113,7 @@ task automatic run_body();
     "axi":          body_axi();
     "resets":       body_resets();
     "lock":         body_lock();
+    "saturation":   body_saturation();
     default:        ;
   endcase
 endtask
@@ -363,10 +365,24 @@ function automatic int stall_for_beat(int n, int beat);
   return int'(latest_frame_end(n + 1) - latest_frame_end(n)) - beat;
 endfunction
 
+// After these, chip 0 runs alone and out_ready stays low from the first
+// beat of a window until that chip has closed the two windows after it.
+// The first close takes back the bank of the vector in progress. The
+// second takes back the bank of the next window, which has not started,
+// in the same vector. Each take-back is an overrun, and the waiting window
+// is dropped without a beat.
+localparam int LONG_STALL = 2 * STALLED_WINDOWS + 2;
+
+// While the stall lasts, beats 0 to 5 wait in the macro output, the capture,
+// select and output registers and the two-entry skid buffer (design
+// specification, sections 5.9 and 6.1), and the address register holds
+// beat 6.
+localparam int LONG_STALL_BEAT = 6;
+
 function automatic void setup_backpressure();
   int base;
 
-  schedule_windows(2 * STALLED_WINDOWS + 1, 16'(random_below(60000)), 50);
+  schedule_windows(LONG_STALL + 3, 16'(random_below(60000)), 50);
   base = random_below(10);
   for (int link = 0; link < LINKS; link++) link_delay[link] = base;
 
@@ -374,6 +390,8 @@ function automatic void setup_backpressure();
   for (int index = 0; index < STALLED_WINDOWS; index++)
     if (stall_beat[index] <= WINDOW_BEATS)
       plan_overrun(window_number[stalled_window(index)], stall_beat[index]);
+  plan_overrun(window_number[LONG_STALL], LONG_STALL_BEAT, 4'b0001);
+  plan_overrun(window_number[LONG_STALL + 1], 0, 4'b0001);
 endfunction
 
 task automatic stall_window_at(int n, int cycles);
@@ -395,6 +413,15 @@ task automatic body_backpressure();
       wait_cycle(latest_frame_end(n + 1));
       count_event(C_OVERRUN, cycle, 1);
     end
+  end
+
+  // Chips 1 to 3 off once they have closed the window before
+  write_at(slot_first_cycle(0, window_start[LONG_STALL]) - 4, A_CHIP_EN, 32'h0000_0001);
+  stall_window_at(LONG_STALL,
+                  int'(latest_frame_end(LONG_STALL + 2) - latest_frame_end(LONG_STALL)) + 40);
+  for (int n = LONG_STALL + 1; n <= LONG_STALL + 2; n++) begin
+    wait_cycle(latest_frame_end(n));
+    count_event(C_OVERRUN, cycle, 1);
   end
 endtask
 
@@ -438,26 +465,63 @@ function automatic void setup_windows();
   stop = slot_first_cycle(7, group_slot(10, 1, 3) - 8);
   stop_link(7, word_cycle(10, 7, 2, 20), stop, 1);
 
-  // Chip 1 sends only idle words, still locked, from group 3 of window 11 to
-  // the end of window 12. It times out in window 11 and is left out of
-  // window 12. Its group 0 of window 13 is dropped and group 1 adopts the
-  // window, which abandons the part of window 11 that it wrote, so window 11
-  // must not leave a second time.
-  for (int g = 3; g < 8; g++)
-    for (int lane = 0; lane < 4; lane++)
-      for (int word = 0; word < PACKET_WORDS; word++)
-        force_word(4 + lane, group_slot(11, 1, g) + word, SYNC_DEFAULT);
-  window_active[12][1] = 0;
+  // Chips 0 and 1 send only idle words, still locked, from group 3 of
+  // window 11 to the end of window 12. They time out in window 11 and are
+  // left out of window 12. Their group 0 of window 13 is dropped and group 1
+  // adopts the window, which abandons the part of window 11 that they
+  // wrote, so window 11 must not leave a second time.
+  for (int chip = 0; chip < 2; chip++) begin
+    for (int g = 3; g < 8; g++)
+      for (int lane = 0; lane < 4; lane++) idle_packet(11, 4 * chip + lane, g);
+    window_active[12][chip] = 0;
+  end
 
   // Chip 1 is outside the wait set in window 13, so it must close 30 cycles
   // ahead of the others to be emitted in that window.
   pin_gap(13, 0, 14);
   group_gap[13][1][0] = 2;
+
+  // In chip 0 only link 0 sends the adopting packet, and body_windows
+  // disables that link before any of its samples is written. The chip then
+  // sends idle words to the end of window 13, so nothing is written in the
+  // adopted window and the header of window 14 must not close it. Chip 0 is
+  // still outside the wait set in window 14 and closes that window 30
+  // cycles ahead of the others.
+  for (int g = 1; g < 8; g++)
+    for (int lane = (g == 1) ? 1 : 0; lane < 4; lane++) idle_packet(13, lane, g);
+  pin_gap(14, 0, 14);
+  group_gap[14][0][0] = 2;
 endfunction
+
+function automatic void idle_packet(int n, int link, int g);
+  for (int word = 0; word < PACKET_WORDS; word++)
+    force_word(link, group_slot(n, link / 4, g) + word, SYNC_DEFAULT);
+endfunction
+
+// Link 0 holds DESKEW_DEPTH - 1 words when its three idle partners are
+// released as missing, 3 cycles after its word 7 ends. Its five header words
+// are then popped, and the decoder holds the sample pops for 6 cycles after
+// header word 4 (design specification, sections 6.1 and 6.3). The disable
+// acts 10 or 11 cycles after word 7 ends, in the middle of that wait.
+task automatic cut_before_samples(int n, int g);
+  longint word_end;
+  longint taken;
+
+  word_end = slot_last_cycle(0, group_slot(n, 0, g) + 7);
+  taken    = word_end + 9 + (word_end + 9) % 2;
+  cut_unwritten[0] = 1;
+  write_at(taken - 6, A_LINK_EN, 32'h0000_fffe);
+  if (write_taken_cycle != taken)
+    bench_error($sformatf("scenario: link 0 disable taken in cycle %0d, planned %0d",
+                          write_taken_cycle, taken));
+  write_at(word_cycle(n, 0, g + 2, 0), A_LINK_EN, 32'h0000_ffff);
+  cut_unwritten[0] = 0;
+endtask
 
 task automatic body_windows();
   write_at(word_cycle(9, 2, 3, 18), A_LINK_EN, 32'h0000_fffb);
   write_at(word_cycle(9, 2, 5, -13), A_LINK_EN, 32'h0000_ffff);
+  cut_before_samples(13, 1);
 endtask
 
 // ----------------------------------------------------------------------------
@@ -625,6 +689,7 @@ function automatic void setup_resets();
   random_skew(56);
   startup_core_reset = CORE_RESET_MIN;
   startup_reg_reset  = REG_RESET_MIN;
+  tail_cycles        = 8000;
 
   // Long gaps after the mid-traffic resets, so that every lane of a chip has
   // locked again well before the next header.
@@ -733,6 +798,153 @@ task automatic body_resets();
     wait_cycle(reg_reset_to + 3);
   end
   expect_register(A_ID, ID_VALUE);
+
+  core_reset_sweep();
+endtask
+
+// ----------------------------------------------------------------------------
+// Core reset across the register crossings
+// ----------------------------------------------------------------------------
+
+// The core reset falls at each offset from the cycle in which a write or a
+// read is presented, from a reset that has ended before the ready output
+// would rise to one that comes while the response waits to be taken. In
+// between it meets the ready, the take, the write strobe, the read data
+// and the response of the access.
+localparam int SWEEP_FIRST = -6;
+localparam int SWEEP_LAST  = 8;
+
+task automatic core_reset_sweep();
+  for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) core_reset_in_access(1, offset);
+  for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) core_reset_in_access(0, offset);
+endtask
+
+task automatic core_reset_in_access(bit is_write, int offset);
+  logic [31:0] data;
+  logic [1:0]  response;
+  bit          done;
+  longint      start;
+  longint      presented;
+  longint      reset_cycle;
+  longint      reset_end;
+  longint      taken;
+  longint      answered;
+  logic [3:0]  chip_enable;
+  int          link;
+  int          chip;
+
+  // Configuration away from its reset values and one counted event
+  write_register(A_LINK_EN, 32'h0000_7fff, RESP_OKAY);
+  write_register(A_SYNC, {22'd0, sync_new}, RESP_OKAY);
+  link = 4 + (offset - SWEEP_FIRST) % 8;
+  chip = (offset - SWEEP_FIRST) % 4;
+  wait_cycle(cycle + 30);
+  flip_word(link, (4 * (cycle + 4) - link_delay[link]) / 10 + 2, 10'b0000010000);
+  wait_cycle(cycle + 24);
+  expect_counter(C_BITERR + link);
+
+  // Access and reset. The master holds the response for six reg_clk
+  // cycles, so a late reset finds it waiting.
+  start     = cycle + 10 + cycle % 2;
+  presented = start + 2;
+  response_wait = 6;
+  fork
+    begin
+      wait_cycle(start);
+      if (is_write) begin
+        axi_write(A_CHIP_EN, 32'h0000_0006, response, done);
+        taken    = write_taken_cycle;
+        answered = write_response_cycle;
+      end else begin
+        axi_read(A_SYNC, data, response, done);
+        taken    = read_taken_cycle;
+        answered = read_response_cycle;
+      end
+    end
+    begin
+      wait_cycle(presented + offset);
+      reset_cycle = cycle;
+      reset_end   = cycle + CORE_RESET_MIN;
+      core_reset_pulse(CORE_RESET_MIN);
+      if (is_write) access_after_reset(core_reset_to + 1, 4, A_LINK_EN, 32'h0000_ffff, 0);
+      else          access_after_reset(core_reset_to + 1, 4, A_LINK_EN, 32'h0000_3fff, 1);
+    end
+  join
+  response_wait = -1;
+
+  // Response. The two synchroniser stages put the core in reset after the
+  // second core_clk edge with core_rst_n low. An access answered up to that
+  // edge keeps OKAY, one taken earlier and answered later ends with SLVERR,
+  // and one taken after the reset works.
+  $display("core reset at %0d in a %s presented at %0d: taken %0d, response %b at %0d",
+           reset_cycle, is_write ? "write" : "read", presented, taken, response, answered);
+  if (!done)
+    bench_error("access lost in a core reset");
+  else if (taken > reset_end && response !== RESP_OKAY)
+    bench_error($sformatf("access taken after a core reset: response %b", response));
+  else if (taken <= reset_end && answered <= reset_cycle + 2 && response !== RESP_OKAY)
+    bench_error($sformatf("access answered before a core reset acted: response %b", response));
+  else if (taken <= reset_end && answered > reset_cycle + 2 && response !== RESP_SLVERR)
+    bench_error($sformatf("access cut by a core reset: response %b", response));
+  if (done && !is_write && response === RESP_OKAY &&
+      data !== {22'd0, (taken > reset_end) ? SYNC_DEFAULT : sync_new})
+    bench_error($sformatf("SYNC read across a core reset returned %h", data));
+
+  // Configuration, status and counters after the reset. Only a write
+  // taken after the reset keeps its value.
+  chip_enable = (done && is_write && taken > reset_end) ? 4'h6 : 4'hf;
+  if (chip_enable != 4'hf) config_write(taken + 2, A_CHIP_EN, {28'd0, chip_enable});
+  expect_register(A_CHIP_EN, {28'd0, chip_enable});
+  expect_register(A_SYNC, {22'd0, SYNC_DEFAULT});
+  if (!is_write) expect_register(A_LINK_EN, 32'h0000_3fff);
+  expect_register(A_LOCKED, locked_value());
+  expect_register(A_WINDOW + 12'(4 * chip), {15'd0, win_set[chip], win_set[chip] ? win_current[chip] : 16'd0});
+  expect_counter(C_BITERR + link);
+endtask
+
+// ----------------------------------------------------------------------------
+// Counter saturation
+// ----------------------------------------------------------------------------
+
+// Every link sends back-to-back packets whose headers carry a double error
+// in cw[1:0]. Only the links of chip 3 are enabled, which keeps the run
+// short, and that chip drops four headers every 92.5 cycles. DROP[3] passes
+// 0xFFFF in packet 16,384 and must stay there to the end of the stream.
+localparam int SATURATION_PACKETS = 16400;
+localparam int SATURATION_CHECK   = 16392;
+localparam int PROGRESS_CHECK     = 16000;
+
+function automatic void setup_saturation();
+  schedule_windows(1, 16'(random_below(60000)), 50);
+  for (int chip = 0; chip < CHIPS; chip++) window_active[0][chip] = 0;
+  stream_setup(200, SATURATION_PACKETS, 50'h3);
+  tail_cycles = stream_to;
+endfunction
+
+function automatic longint stream_packet_cycle(int packet);
+  return stream_from + longint'(PACKET_BITS) * longint'(packet) / 4;
+endfunction
+
+task automatic body_saturation();
+  logic [31:0] data;
+  int          headers;
+
+  wait_cycle(startup_reg_reset + 2);
+  write_register(A_LINK_EN, 32'h0000_f000, RESP_OKAY);
+
+  // Count on the way up, within two packet groups of the headers sent
+  wait_cycle(stream_packet_cycle(PROGRESS_CHECK));
+  read_register(A_DROP + 12'hc, data);
+  headers = 4 * int'((4 * (read_taken_cycle - stream_from) + PACKET_BITS - 50) / PACKET_BITS);
+  if (data > 32'(headers) || data + 32'd8 < 32'(headers))
+    bench_error($sformatf("DROP[3] reads %0d after %0d dropped headers", data, headers));
+
+  // Saturated, then still saturated at the end of the stream
+  wait_cycle(stream_packet_cycle(SATURATION_CHECK));
+  expect_register(A_DROP + 12'hc, 32'h0000_ffff);
+  wait_cycle(stream_to + 40);
+  count_min[C_DROP + 3] = 16'hffff;
+  count_max[C_DROP + 3] = 16'hffff;
 endtask
 
 // ----------------------------------------------------------------------------
