@@ -64,13 +64,26 @@ records give the figures of each run.
      - RTL of 0670635. 36,179 cells after scan replacement at DESKEW_DEPTH 9,
        52.1% utilization at floorplan in the fixed outline, WNS +0.027 ns at
        the slow corner with ideal clocks.
+   * - Bench with the reset sweep and mutant tests
+     - 7f0739b
+     - All 12 bench runs pass with a latency of 11 cycles. 29 of 30 mutants
+       are killed (19 of 20 in control logic), and coverage is 99.75% of
+       lines and 98.93% of branches (signoff run --only
+       lock,design,bench,coverage,mutants).
 
 R1 and R2 were built from the RTL of the freeze. The current RTL, with the
-read bus as an OR of cleared banks, has been placed (P5), and no full pass of
-it is recorded yet. The bench has not changed since R2.
+read bus as an OR of cleared banks, has been placed (P5), and its full passes
+are listed in the run table.
 
 The bench runs are workload, link_errors, skew, chips, enables, backpressure,
-stalls, windows, axi, resets and lock. A finding is covered by a run when that
+stalls, windows, axi, resets, lock and saturation. Two mutants of the last
+draw survive, and both are held to be equivalent. The first leaves the copy of
+SYNC in chip_receiver (sync_local) without reset: its only readers in the
+aligners are gated by registers that are reset and still low at the first edge
+after release, and it loads SYNC at every edge. The second leaves the packer's
+bin counter without reset: bin is used only with a sample pop, and after any
+reset the deskew reaches its sample state only through five header pops, each
+of which sets bin to 0. No test can tell either mutant at the ports. A finding is covered by a run when that
 run's scenario contains the case and the run passes. Otherwise it is planned,
 and the table says what is missing. For a model finding, the table names the
 rule switch whose counterexample shows it. tests/cases/model_faults.sh
