@@ -35,6 +35,9 @@ include flow/views.mk
 # Checks
 # ------------------------------------------------------------------------------
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_FLAGS ?=
+
 PLACED := $(BUILD)/$(TOP)/3_place.odb
 FINAL  := $(BUILD)/$(TOP)/6_final.odb
 
@@ -73,10 +76,11 @@ ci: docs bench place early check scan xcheck
 # ------------------------------------------------------------------------------
 
 signoff: final views
-	signoff run $(CONFIG) -j 12 --out $(BUILD)/signoff/$(TOP)
+	signoff run $(CONFIG) -j 12 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
 	tclsh scripts/check_cells.tcl $(FINAL)
 	tclsh scripts/hold_share.tcl $(FINAL)
-	tclsh scripts/clock_report.tcl $(FINAL)
+	for corner in slow fast; do \
+	    CORNER=$$corner tclsh scripts/clock_report.tcl $(FINAL) $(BUILD)/$(TOP)/views/$(TOP)_$$corner.spef; done
 	ODB=$(FINAL) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	tests/scan/run.sh $(FINAL)
 	tests/xcheck/run.sh

@@ -334,14 +334,29 @@ proc rehang_late_leaves {} {
     set taps [clock_taps]
     set times [lmap tap $taps {clock_arrival [lindex $tap 1] slow}]
 
+    # Only leaves of the free tree may move. A leaf behind a clock gate that
+    # moved onto a free tap would lose its gating.
+    set free [dict create]
+    set pending [list [[$block findBTerm core_clk] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        dict set free [$net getId] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            set next [[$inst findITerm X] getNet]
+            if {$next ne "NULL"} { lappend pending $next }
+        }
+    }
+
     set moved 0
     foreach inst [$block getInsts] {
         if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
         set output [[$inst findITerm X] getNet]
         set input [[$inst findITerm A] getNet]
         if {$output eq "NULL" || $input eq "NULL"} continue
-        set driver [driver_of $input]
-        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+        if {![dict exists $free [$input getId]]} continue
         set registers {}
         set others 0
         foreach iterm [$output getITerms] {
@@ -379,4 +394,47 @@ proc rehang_late_leaves {} {
         incr moved
     }
     puts [format "late leaves: mean %.3f ns, %d leaf buffers moved to earlier taps" $mean $moved]
+}
+
+# ------------------------------------------------------------------------------
+# Clock gating check
+# ------------------------------------------------------------------------------
+
+# The clock gate above each register, traced up through buffers, or "free".
+# Tree edits must leave it unchanged, since a register moved onto another
+# branch changes the logic.
+proc register_gates {} {
+    set gates [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [[$inst getMaster] getName] eq $::clock_gate_cell} continue
+        set net [$clock getNet]
+        set gate free
+        while {$net ne "NULL"} {
+            set driver [driver_of $net]
+            if {$driver eq ""} break
+            set master [[$driver getMaster] getName]
+            if {$master eq $::clock_gate_cell} {
+                set gate [$driver getName]
+                break
+            }
+            if {![string match sg13g2_buf_* $master]} break
+            set net [[$driver findITerm A] getNet]
+        }
+        dict set gates [$inst getName] $gate
+    }
+    return $gates
+}
+
+proc check_register_gates {before} {
+    set changed {}
+    dict for {name gate} [register_gates] {
+        if {[dict exists $before $name] && [dict get $before $name] ne $gate} {
+            lappend changed "$name ([dict get $before $name] to $gate)"
+        }
+    }
+    if {[llength $changed]} {
+        error "[llength $changed] registers changed clock gate, such as [lindex $changed 0]"
+    }
+    puts "clock gating: [dict size $before] registers keep their clock gate"
 }

@@ -10,6 +10,7 @@ source $flow_dir/clock_balance.tcl
 load_stage $results_dir/3_place.odb
 
 set block [ord::get_db_block]
+set gates_before [register_gates]
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins
@@ -192,4 +193,5 @@ report_sram_advance 4_cts
 report_clock_buffers 4_cts
 report_cts -out_file $reports_dir/4_cts_tree.txt
 
+check_register_gates $gates_before
 write_db $results_dir/4_cts.odb

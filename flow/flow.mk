@@ -6,6 +6,7 @@ FLOW_DESIGN  ?= rda_ctb
 FLOW_RESULTS ?= build/rda_ctb
 FLOW_WORK    ?= build/flow
 FLOW_STAMPS  := $(FLOW_WORK)/stamps
+SYNTH_DESIGN := $(FLOW_STAMPS)/synth_design.json
 FLOW_LOGS    := $(FLOW_RESULTS)/logs
 CELL_LIST    ?= build/cells/approved.txt
 
@@ -36,7 +37,7 @@ picture:   $(FLOW_RESULTS)/reports/3_place.png
 # Stage inputs
 # ------------------------------------------------------------------------------
 
-SYNTH_INPUTS     := $(DESIGN_JSON) $(RTL_FILES) $(CELL_LIST) $(DONT_USE_FILE) \
+SYNTH_INPUTS     := $(SYNTH_DESIGN) $(RTL_FILES) $(CELL_LIST) $(DONT_USE_FILE) \
                     flow/setup.tcl flow/synth.tcl flow/abc.script
 FLOORPLAN_INPUTS := $(FLOW_RESULTS)/1_synth.v $(SDC_FILES) $(DONT_USE_FILE) \
                     flow/setup.tcl flow/floorplan.tcl flow/io_place.tcl flow/macro_place.tcl flow/pdn.tcl
@@ -47,7 +48,16 @@ STAGE_SCRIPTS    := $(SDC_FILES) $(DONT_USE_FILE) flow/setup.tcl flow/report.tcl
 CTS_INPUTS       := $(FLOW_RESULTS)/3_place.odb $(STAGE_SCRIPTS) flow/cts.tcl
 GROUTE_INPUTS    := $(FLOW_RESULTS)/4_cts.odb $(STAGE_SCRIPTS) flow/global_route.tcl
 ROUTE_INPUTS     := $(FLOW_RESULTS)/5_1_grt.odb $(STAGE_SCRIPTS) flow/route.tcl
-FINAL_INPUTS     := $(FLOW_RESULTS)/5_route.odb $(STAGE_SCRIPTS) flow/final.tcl
+FINAL_INPUTS     := $(FLOW_RESULTS)/5_2_eco.odb $(STAGE_SCRIPTS) flow/final.tcl
+
+# Synthesis reads only the top, files, include folders and defines of the
+# design file, so a change to the bench part of it does not start the flow.
+$(SYNTH_DESIGN): FLOW_FORCE
+	@mkdir -p $(@D)
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	    print(json.dumps({k: d.get(k) for k in ("top", "files", "inc", "defines")}, indent=1))' \
+	    $(DESIGN_JSON) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The cell list script writes the dont-use list beside the approved list.
 $(DONT_USE_FILE): $(CELL_LIST) ;
@@ -114,6 +124,8 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/final.sha
 	$(call flow_run,openroad -no_splash -exit flow/final.tcl,6_final)
 
 $(FLOW_WORK)/6_final.def: $(FLOW_RESULTS)/6_final.odb ;
+
+include flow/eco.mk
 
 # ------------------------------------------------------------------------------
 # GDS

@@ -9,6 +9,7 @@ source $flow_dir/clock_report.tcl
 source $flow_dir/clock_balance.tcl
 set ::clock_tree_built 1
 load_stage $results_dir/4_cts.odb
+set gates_before [register_gates]
 
 # ------------------------------------------------------------------------------
 # Layers
@@ -70,10 +71,12 @@ detailed_placement
 
 # Removing a chain of delay buffers here crashes the global router's net
 # callback (signal 11), so at this stage branches only gain delay.
+# Late leaves are not moved here. Moved on the routed estimate, whose mean
+# register arrival came 0.35 ns above the extracted one, they took the
+# skew from 0.60 ns at the tree stage to 0.97 ns after extraction.
 for {set round 0} {$round < 2} {incr round} {
     global_route -start_incremental
     trim_branches 0
-    rehang_late_leaves
     tap_srams
     detailed_placement
     set overflow [route_globally -end_incremental]
@@ -129,4 +132,5 @@ set handle [open $reports_dir/5_1_grt_overflow.txt w]
 puts $handle "overflow $overflow"
 close $handle
 
+check_register_gates $gates_before
 write_db $results_dir/5_1_grt.odb

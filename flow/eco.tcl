@@ -1,0 +1,518 @@
+# ==============================================================================
+# eco.tcl : repair and reroute on the routed database
+# ==============================================================================
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/setup.tcl
+source $flow_dir/report.tcl
+source $flow_dir/clock_report.tcl
+set ::clock_tree_built 1
+load_stage $results_dir/5_route.odb
+
+set block      [ord::get_db_block]
+set started    [clock seconds]
+set max_rounds 3
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+
+# ------------------------------------------------------------------------------
+# Helpers
+# ------------------------------------------------------------------------------
+
+# Verilog and SPEF keep instances and nets in one namespace, and the clock
+# stage gave some tree nets the name of their buffer. Such nets get a suffix
+# before every write, or their parasitics are not read back.
+proc rename_nets_apart {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$block findInst $name] ne "NULL"} {
+            $net rename ${name}_net
+            incr renamed
+        }
+    }
+    return $renamed
+}
+
+# Extraction drops the router's patches from the database that it runs on,
+# so each extraction runs in a session of its own on a written copy. The
+# rules are nominal only. Each timing corner gets its own copy of the SPEF,
+# with the capacitance 12% higher at the slow corner and 12% lower at the
+# fast one, which is the spread that sign-off applies.
+set rc_spread [dict create slow 1.12 fast 0.88]
+
+proc extract_copy {odb spef} {
+    global platform_dir rc_spread
+    set base [file rootname $spef]
+    set handle [open ${base}_extract.tcl w]
+    puts $handle "read_db $odb"
+    puts $handle "define_process_corner -ext_model_index 0 nominal"
+    puts $handle "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules"
+    puts $handle "write_spef $spef"
+    close $handle
+    file delete -force $spef
+    exec openroad -no_splash -exit ${base}_extract.tcl >& ${base}_extract.log
+    if {![file exists $spef]} {
+        error "extraction wrote no $spef"
+    }
+
+    dict for {corner scale} $rc_spread {
+        set input [open $spef]
+        set output [open ${base}_$corner.spef w]
+        set scaled 0
+        while {[gets $input line] >= 0} {
+            if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+                puts $output "*C_UNIT [expr {$value * $scale}] $unit"
+                fcopy $input $output
+                set scaled 1
+                break
+            }
+            puts $output $line
+        }
+        close $input
+        close $output
+        if {!$scaled} {
+            error "$spef has no capacitance unit"
+        }
+    }
+}
+
+# Nets that the repair changes fall back to the placement estimate until
+# they are routed and extracted in the next round. The SPEF overrides it
+# for every other net. The estimate also clears the parasitics that edits
+# outside the resizer left stale, which repair would refuse (EST-0104).
+proc read_parasitics {spef} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner [file rootname $spef]_$corner.spef
+    }
+}
+
+proc buffer_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} { incr count }
+    }
+    return $count
+}
+
+# Violators by kind, each pin once, from report_check_types.
+proc check_violators {file} {
+    utl::redirectFileBegin $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    utl::redirectFileEnd
+    set pins [dict create slew {} capacitance {} fanout {}]
+    set kind ""
+    set handle [open $file]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^max (slew|capacitance|fanout)\s*$} $line -> kind]} continue
+        if {$kind ne "" && [regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin]} {
+            dict lappend pins $kind $pin
+        }
+    }
+    close $handle
+    dict map {kind list} $pins { llength [lsort -unique $list] }
+}
+
+proc measure {tag} {
+    global reports_dir
+    set figures [dict create \
+        setup_wns [sta::worst_slack -max -scene slow] \
+        setup_tns [sta::total_negative_slack -max -scene slow] \
+        hold_slow [sta::worst_slack -min -scene slow] \
+        hold_fast [sta::worst_slack -min -scene fast]]
+    dict for {kind count} [check_violators $reports_dir/5_2_eco_checks_$tag.txt] {
+        dict set figures $kind $count
+    }
+    dict set figures buffers [buffer_count]
+    puts "eco $tag: $figures"
+    return $figures
+}
+
+# Fanout stays out of the test, because the gated clock roots over the limit
+# belong to the clock stage.
+proc is_clean {figures} {
+    expr {[dict get $figures setup_wns] >= 0 && [dict get $figures hold_slow] >= 0 &&
+          [dict get $figures hold_fast] >= 0 && [dict get $figures slew] == 0 &&
+          [dict get $figures capacitance] == 0}
+}
+
+# Pins of every signal net, and master and place of every cell.
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set names {}
+        foreach iterm [$net getITerms] { lappend names [$iterm getName] }
+        foreach bterm [$net getBTerms] { lappend names [$bterm getName] }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+proc cell_places {} {
+    set places [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $places
+}
+
+proc destroy_wires {nets} {
+    set count 0
+    foreach net $nets {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        odb::dbWire_destroy $wire
+        incr count
+    }
+    return $count
+}
+
+# STA names carry no escapes, the database's instance names do.
+proc find_iterm {name} {
+    set block [ord::get_db_block]
+    set split [string last / $name]
+    set inst_name [string range $name 0 [expr {$split - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} { return NULL }
+    $inst findITerm [string range $name [expr {$split + 1}] end]
+}
+
+# Place for a buffer at a pin, just outside the edge of a macro.
+proc pin_site {iterm} {
+    lassign [$iterm getAvgXY] valid x y
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set gap [ord::microns_to_dbu 2.0]
+        set distances [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+                            [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+        switch [lsearch $distances [tcl::mathfunc::min {*}$distances]] {
+            0 { set x [expr {[$box xMin] - $gap}] }
+            1 { set x [expr {[$box xMax] + $gap}] }
+            2 { set y [expr {[$box yMin] - $gap}] }
+            3 { set y [expr {[$box yMax] + $gap}] }
+        }
+    }
+    list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+}
+
+# Pins over a share of their slew or capacitance limit, as {net pin} pairs.
+# Only nets at a macro or above a load are looked at, since the others are
+# far from any limit.
+proc pins_near_limits {share load} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set sta_net [sta::find_net [$net getName]]
+        if {$sta_net eq "NULL"} continue
+        set wanted [expr {[$sta_net capacitance slow max] > $load * 1e-12}]
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} { set wanted 1 }
+        }
+        if {$wanted} { dict set nets [$net getName] $sta_net }
+    }
+
+    set found {}
+    set pattern {Pin (\S+) \S+ \(corner \S+\)\nmax (?:slew|capacitance)\s+([-\d.]+)\n(?:slew|capacitance)\s+([-\d.]+)}
+    dict for {name sta_net} $nets {
+        utl::redirectStringBegin
+        report_check_types -max_slew -max_capacitance -net [get_full_name $sta_net] -verbose -digits 4
+        set text [utl::redirectStringEnd]
+        foreach {match pin limit value} [regexp -all -inline $pattern $text] {
+            if {$value > $share * $limit} { lappend found [list $name $pin] }
+        }
+    }
+    return $found
+}
+
+# Register inputs with hold slack under a margin, each once.
+proc hold_ends {margin} {
+    set pins {}
+    foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100 -endpoint_path_count 1] {
+        set pin [$end pin]
+        set iterm [find_iterm [get_full_name $pin]]
+        if {$iterm eq "NULL" || ![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+        if {$pin ni $pins} { lappend pins $pin }
+    }
+    return $pins
+}
+
+# After an ECO the router can stop on a pin without an access point
+# (DRT-1231) of a net that was not touched. That net loses its wires too,
+# and the routing is run again.
+proc route_in_detail {} {
+    global route_args reports_dir
+    set block [ord::get_db_block]
+    for {set attempt 0} {$attempt < 3} {incr attempt} {
+        file delete -force $reports_dir/5_2_eco_drc.rpt
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$route_args} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} return
+        set nets {}
+        foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+            set iterm [find_iterm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+        }
+        if {[llength $nets] == 0} {
+            error $message
+        }
+        puts "eco: [destroy_wires $nets] nets without pin access lose their wires"
+    }
+    error "detailed routing failed after $attempt attempts"
+}
+
+# ------------------------------------------------------------------------------
+# Parasitics before repair
+# ------------------------------------------------------------------------------
+
+puts "eco: [rename_nets_apart] nets renamed apart from their instances"
+write_db $work_dir/5_2_eco_round0.odb
+set spef $work_dir/5_2_eco_round0.spef
+extract_copy $work_dir/5_2_eco_round0.odb $spef
+read_parasitics $spef
+set history [list [measure before]]
+
+# ------------------------------------------------------------------------------
+# Rounds
+# ------------------------------------------------------------------------------
+
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_args [list \
+    -output_drc $reports_dir/5_2_eco_drc.rpt \
+    -drc_report_iter_step 10 \
+    -verbose 1]
+
+# repair_design sizes its buffering by the placement estimate, which falls
+# short of the extracted capacitance on long routed nets, and leaves macro
+# pins alone. A pin that it leaves within 10% of its slew or capacitance
+# limit gets a buffer of its own: a macro input at the macro's edge, every
+# other pin at its driver.
+set limit_share  0.90
+set limit_load   0.1
+set limit_buffer sg13g2_buf_4
+set pin_buffers  0
+
+# repair_timing -hold can leave an endpoint short (RSZ-0064) while its own
+# estimate of the net calls it mended. Such endpoints, found on the next
+# extraction, get a chain of small buffers in front of the pin, as long as
+# setup has a nanosecond to spare there.
+set hold_margin       0.05
+set hold_buffer       sg13g2_buf_1
+set hold_setup_room   1.0
+set hold_end_buffers  0
+
+set round 0
+while {$round < $max_rounds && ![is_clean [lindex $history end]]} {
+    incr round
+
+    remove_fillers
+    read_parasitics $spef
+    set pins_before   [net_pins]
+    set places_before [cell_places]
+    global_route -start_incremental
+
+    # Repair
+    unset_case_analysis [get_ports scan_en]
+
+    set short_ends [expr {$round > 1 ? [hold_ends 0] : {}}]
+    for {set pass 0} {$pass < 3} {incr pass} {
+        foreach pin $short_ends {
+            # A path end lives only until the next search.
+            set hold [[lindex [find_timing_paths -to $pin -path_delay min] 0] slack]
+            set setup [lindex [find_timing_paths -to $pin -path_delay max] 0]
+            set setup [expr {$setup eq "" ? 1.0 : [$setup slack]}]
+            if {$hold >= $hold_margin * 1e-9 || $setup < $hold_setup_room * 1e-9} continue
+            insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] \
+                -location [pin_site [find_iterm [get_full_name $pin]]] \
+                -buffer_name hold_end_buffer_$hold_end_buffers -net_name hold_end_net_$hold_end_buffers
+            incr hold_end_buffers
+        }
+    }
+
+    repair_design -slew_margin 20 -cap_margin 20
+
+    set done {}
+    foreach hit [pins_near_limits $limit_share $limit_load] {
+        lassign $hit net_name pin_name
+        if {$net_name in $done} continue
+        lappend done $net_name
+        set net [$block findNet $net_name]
+        set iterm [find_iterm $pin_name]
+        if {$net eq "NULL" || $iterm eq "NULL"} continue
+        set name_args [list -buffer_name limit_buffer_$pin_buffers -net_name limit_net_$pin_buffers]
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            insert_buffer -buffer_cell $limit_buffer -load_pins [list [sta::find_pin $pin_name]] \
+                -location [pin_site $iterm] {*}$name_args
+        } else {
+            set driver NULL
+            foreach candidate [$net getITerms] {
+                if {[$candidate isOutputSignal]} { set driver $candidate }
+            }
+            if {$driver eq "NULL"} continue
+            insert_buffer -buffer_cell $limit_buffer -net $net_name -location [pin_site $driver] {*}$name_args
+        }
+        incr pin_buffers
+    }
+    puts "eco round $round: $pin_buffers pins buffered near their limits so far"
+
+    repair_timing -setup -repair_tns 100 -setup_margin 0.3
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+
+    set_case_analysis 0 [get_ports scan_en]
+
+    # Changed cells
+    set changed [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $places_before $name] ||
+            [lindex [dict get $places_before $name] 0] ne [[$inst getMaster] getName]} {
+            dict set changed $name $inst
+        }
+    }
+    puts "eco round $round: [dict size $changed] new or resized cells"
+    if {[dict size $changed] == 0} {
+        global_route -end_incremental
+        filler_placement $filler_cells
+        break
+    }
+
+    # Legalization of the changed cells only
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $changed [$inst getName]]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # Wires of changed and moved nets
+    set touched [dict create]
+    dict for {name pins} [net_pins] {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+            dict set touched $name 1
+        }
+    }
+    foreach inst [dict values $changed] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} { dict set touched [[$iterm getNet] getName] 1 }
+        }
+    }
+    dict for {name place} $places_before {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [lrange $place 1 2] eq [$inst getLocation]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} { dict set touched [[$iterm getNet] getName] 1 }
+        }
+    }
+    set nets {}
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} { lappend nets $net }
+    }
+    # repair_timing removes the wires of the nets that it changes itself.
+    puts "eco round $round: [llength $nets] touched nets, [destroy_wires $nets] with wires left"
+
+    global_route -end_incremental -verbose
+
+    # Routing
+    filler_placement $filler_cells
+    global_connect
+    route_in_detail
+
+    for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
+        remove_fillers
+        repair_antennas sg13g2_antennanp -iterations 3
+        filler_placement $filler_cells
+        global_connect
+        route_in_detail
+    }
+
+    # Parasitics of the round
+    rename_nets_apart
+    write_db $work_dir/5_2_eco_round$round.odb
+    set spef $work_dir/5_2_eco_round$round.spef
+    extract_copy $work_dir/5_2_eco_round$round.odb $spef
+    read_parasitics $spef
+    lappend history [measure round$round]
+}
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+check_placement -verbose
+check_antennas -report_file $reports_dir/5_2_eco_antennas.txt
+if {![design_is_routed]} {
+    error "the design has unrouted nets"
+}
+
+set markers 0
+if {[file exists $reports_dir/5_2_eco_drc.rpt]} {
+    set handle [open $reports_dir/5_2_eco_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+}
+puts "router markers: $markers"
+if {$markers > 0} {
+    error "detailed routing left $markers markers, see $reports_dir/5_2_eco_drc.rpt"
+}
+
+global_connect
+check_supplies
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+report_stage 5_2_eco
+report_sram_advance 5_2_eco
+report_clock_buffers 5_2_eco
+
+set rows {
+    setup_wns   "setup WNS, slow (ns)"       %.3f
+    setup_tns   "setup TNS, slow (ns)"       %.3f
+    hold_slow   "hold WNS, slow (ns)"        %.3f
+    hold_fast   "hold WNS, fast (ns)"        %.3f
+    slew        "max slew violators"         %d
+    capacitance "max capacitance violators"  %d
+    fanout      "max fanout violators"       %d
+    buffers     "buffers"                    %d
+}
+set handle [open $reports_dir/5_2_eco.txt w]
+set heading [format "%-28s %10s" figure before]
+for {set index 1} {$index < [llength $history]} {incr index} {
+    append heading [format " %10s" "round $index"]
+}
+puts $handle $heading
+foreach {key label form} $rows {
+    set line [format "%-28s" $label]
+    foreach figures $history {
+        append line [format " %10s" [format $form [dict get $figures $key]]]
+    }
+    puts $handle $line
+}
+puts $handle ""
+puts $handle [format "%-28s %10d" "buffers added" \
+    [expr {[dict get [lindex $history end] buffers] - [dict get [lindex $history 0] buffers]}]]
+puts $handle [format "%-28s %10d" "pin buffers" $pin_buffers]
+puts $handle [format "%-28s %10d" "hold endpoint buffers" $hold_end_buffers]
+puts $handle [format "%-28s %10d" "router markers" $markers]
+puts $handle [format "%-28s %10s" "clean" [expr {[is_clean [lindex $history end]] ? "yes" : "no"}]]
+puts $handle [format "%-28s %10.1f" "run time (min)" [expr {([clock seconds] - $started) / 60.0}]]
+close $handle
+puts [exec cat $reports_dir/5_2_eco.txt]
+
+write_db $results_dir/5_2_eco.odb
