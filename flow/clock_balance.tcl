@@ -262,20 +262,25 @@ proc tap_srams {} {
         }
 
         lassign [$pin getAvgXY] valid pin_x pin_y
+        # Taps with fanout to spare can run out near a macro once leaves have
+        # moved, so the reach doubles until one is found.
         set best ""
         set best_score 1e9
-        foreach tap $taps time $times {
-            lassign $tap net driver tap_x tap_y
-            if {abs($tap_x - $pin_x) + abs($tap_y - $pin_y) > $reach} continue
-            if {$net ne $current && [llength [$net getITerms]] > 8} continue
-            set score [expr {abs($time + $branch_delay - $target)}]
-            if {$score < $best_score} {
-                set best_score $score
-                set best $net
+        foreach scale {1 2 4} {
+            foreach tap $taps time $times {
+                lassign $tap net driver tap_x tap_y
+                if {abs($tap_x - $pin_x) + abs($tap_y - $pin_y) > $scale * $reach} continue
+                if {$net ne $current && [llength [$net getITerms]] > 8} continue
+                set score [expr {abs($time + $branch_delay - $target)}]
+                if {$score < $best_score} {
+                    set best_score $score
+                    set best $net
+                }
             }
+            if {$best ne ""} break
         }
         if {$best eq ""} {
-            error "no clock tap within reach of $name/A_CLK"
+            error "no clock tap within [expr {4 * $tap_reach}] um of $name/A_CLK"
         }
 
         if {$buffer eq "NULL"} {
