@@ -9,7 +9,7 @@ CONFIG      := signoff/$(TOP).toml
 BUILD       := build
 export TMPDIR := /tmp
 
-.PHONY: all ci bench early check model xcheck signoff views clean
+.PHONY: all ci bench early check model xcheck signoff views clean runs-picture runs-congestion
 
 all: place
 
@@ -87,6 +87,15 @@ signoff: final views
 
 runs-picture: $(BUILD)/$(TOP)/reports/6_final.png
 	convert $< -resize 800x -colors 32 PNG8:runs/rda_ctb_layout.png
+
+# Global-route load at the channel mouths, from the global-route database
+CONGESTION := $(BUILD)/$(TOP)/congestion
+
+runs-congestion: $(BUILD)/$(TOP)/5_1_grt.odb scripts/congestion_picture.tcl scripts/congestion_picture.py
+	mkdir -p $(CONGESTION)
+	ODB=$< OUT=$(CONGESTION) openroad -no_init -no_splash -exit scripts/congestion_picture.tcl > $(CONGESTION)/log.txt 2>&1
+	python3 scripts/congestion_picture.py $(CONGESTION)/outline.txt $(CONGESTION)/guides.txt $(CONGESTION)/map.ppm
+	convert $(CONGESTION)/map.ppm -colors 64 PNG8:runs/rda_ctb_congestion.png
 
 clean:
 	rm -rf $(BUILD)/*
