@@ -443,3 +443,52 @@ proc check_register_gates {before} {
     }
     puts "clock gating: [dict size $before] registers keep their clock gate"
 }
+
+# ------------------------------------------------------------------------------
+# Clock slew
+# ------------------------------------------------------------------------------
+
+# After routing, some leaf nets of the reader spread six registers and their
+# antenna diodes over several hundred um, and their clock slew came to 247 ps
+# at the typical corner against 150. A clock net whose slowest load sees more
+# than 0.18 ns at the slow corner, about 135 ps at the typical one, is split
+# in two halves, each on a buffer of its own.
+set slow_clock_slew 0.18
+
+proc split_slow_clock_nets {} {
+    global slow_clock_slew split_buffer
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $split_buffer]
+    set inserted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set loads [clock_net_loads $net]
+        if {[llength $loads] < 2} continue
+        set worst 0.0
+        foreach load $loads {
+            set iterm [lindex $load 0]
+            set pin [sta::find_pin [stripped "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+            if {$pin eq "NULL"} continue
+            set worst [expr {max($worst, [get_property $pin slew_max] )}]
+        }
+        if {$worst <= $slow_clock_slew} continue
+        set half [expr {([llength $loads] + 1) / 2}]
+        foreach group [split_groups $loads $half] {
+            set buffer [odb::dbInst_create $block $master clock_slew_$inserted]
+            set branch [odb::dbNet_create $block clock_slew_net_$inserted]
+            $branch setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $branch
+            foreach load $group {
+                [lindex $load 0] disconnect
+                [lindex $load 0] connect $branch
+            }
+            set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            incr inserted
+        }
+    }
+    puts "clock slew: $inserted buffers inserted"
+}

@@ -6,6 +6,7 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/setup.tcl
 source $flow_dir/report.tcl
 source $flow_dir/clock_report.tcl
+source $flow_dir/clock_balance.tcl
 set ::clock_tree_built 1
 load_stage $results_dir/5_route.odb
 
@@ -319,6 +320,14 @@ while {$round < $max_rounds && ![is_clean [lindex $history end]]} {
     set pins_before   [net_pins]
     set places_before [cell_places]
     global_route -start_incremental
+
+    # Clock leaves, on extracted parasitics in the first round only
+    if {$round == 1} {
+        set gates_before [register_gates]
+        rehang_late_leaves
+        split_slow_clock_nets
+        check_register_gates $gates_before
+    }
 
     # Repair
     unset_case_analysis [get_ports scan_en]
