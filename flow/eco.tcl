@@ -327,6 +327,7 @@ while {$round < $max_rounds && ![is_clean [lindex $history end]]} {
         rehang_late_leaves
         split_slow_clock_nets
         check_register_gates $gates_before
+        read_parasitics $spef
     }
 
     # Repair
