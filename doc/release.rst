@@ -33,7 +33,7 @@ RTL                 rtl/             14 SystemVerilog modules, one a file, with 
                                      SRAMs, clock gates and reset synchronisers behind
                                      wrappers. The top sets DESKEW_DEPTH to 9.
 Testbench           tb/              Self-checking top-level testbench with its
-                                     reference model and the 11 runs of the sign-off
+                                     reference model and the 12 runs of the sign-off
                                      bench
 Hand-over models    model/           Two Rumur models of the bank hand-over, run by
                                      ``make model``
@@ -41,7 +41,8 @@ Constraints         constraints/     One SDC for each mode (func, shift, capture
                                      their common part
 Flow                flow/            Tcl scripts of synthesis, scan, floorplan,
                                      macro and pin placement, power grid, placement,
-                                     clock tree, routing, the final stage and the
+                                     clock tree, routing, the ECO stage on the
+                                     routed database, the final stage and the
                                      views, driven by make
 Checks              scripts/,        The project's own checks (cell list, floorplan
                     tests/           and scan targets, clock tree, hold buffers,
@@ -77,7 +78,7 @@ result and then runs the project's own checks on the final database. The
 build needs the following, as the README lists them:
 
 * The ``signoff`` command of the build machine.
-* Yosys, OpenROAD, KLayout, Verilator, Icarus Verilog and Tcl.
+* Yosys, OpenROAD, KLayout, Verilator, Icarus Verilog, Tcl and ImageMagick.
 * The IHP SG13G2 PDK, found through ``$PDK_ROOT``.
 
 The approved cell list is derived from the installed library during the
@@ -91,5 +92,10 @@ figure and cause.
 4 Open items
 ============
 
-The sign-off run of this release is run R3 of the run table (runs/), which
-gives its commit and its figures.
+The sign-off run of this release is run R4 of the run table (runs/), which
+gives its commit and its figures. The block is not signed off. R4 passes every
+sign-off check but clocks, where three clock pins see up to 203 ps of slew at
+the typical corner against 150 ps, and the project's clock tree budget is
+missed (1.113 ns of skew at the slow corner against 0.8 ns). Both stand in
+signoff/pending with their causes, and the README lists the other open
+points.

@@ -17,14 +17,22 @@ G3     global rte  -0.60     -17.8     not run   0         \-     900,307     pl
 P4     placement   +0.040    0         not run   not run   \-     776,786     placement.rst
 R1     sign-off    -1.249    -12.91    -0.373    0         0      882,094     first_pass.rst
 R2     sign-off    -0.946    -6.789    -0.089    0         0      886,723     second_pass.rst
+P5     placement   +0.027    0         not run   not run   \-     777,848     closure.rst
+G5     global rte  +0.091    0         -0.048    0         \-     \-          closure.rst
+R3     sign-off    +0.255    0         +0.032    0         0      864,558     closure.rst
+R4     sign-off    +0.275    0         +0.023    0         0      869,083     closure.rst
 =====  ==========  ========  ========  ========  ========  =====  ==========  ===========================
 
 Hold is not judged before the clock tree, because the clocks are still ideal.
 The record yosys_read.rst covers the fix that made the mutant check and the
 synthesised netlists agree with the RTL.
 
-The picture rda_ctb_layout.png is generated from the routed database of R2 by
-``make runs-picture`` (scripts/layout_picture.py, then a resize).
+P5, G5 and R3 are stages of one build, ``make signoff SIGNOFF_FLAGS=--record``
+on a clean clone of commit ad822a3. The map rda_ctb_congestion.png is drawn
+from G5 by ``make runs-congestion``. R4 is the same build continued from its
+ECO stage at commit 6d851c0 (closure.rst, section 2.6).
 
-runs/signoff.csv holds the main figures of R2 and is written by
-``signoff run signoff/rda_ctb.toml --record``.
+The picture rda_ctb_layout.png is generated from the final database of R4 by
+``make runs-picture`` (scripts/layout_picture.py, then a resize).
+runs/signoff.csv holds the main figures of R4, written by
+``make signoff SIGNOFF_FLAGS=--record``.

@@ -115,6 +115,61 @@ over the budget of 0.8 ns. The ECO stage therefore also moves late free
 leaves and splits slow clock nets, on its own extraction, in its first round
 (commit 5db9a6c), and R4 is the build with that change.
 
+2.6 R4 results
+--------------
+
+R4 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
+5db9a6c with an empty build folder. Its stages up to detailed routing are
+those of R3, since nothing before the ECO stage changed. The ECO stage stopped
+on EST-0104 after the new clock edits, which were database edits outside the
+resizer. After the fix (commit 6d851c0, the parasitics read again after the
+edits) the same build went on with ``make signoff``, which reran the ECO stage
+and those after it and nothing else. In its first round the ECO stage moved
+29 late free leaves and put 40 buffers on slow clock nets, and every register
+kept its clock gate::
+
+  figure                           before    round 1    round 2
+  setup WNS, slow (ns)             -0.290      0.011      0.275
+  hold WNS, slow (ns)              -0.485     -0.311      0.081
+  hold WNS, fast (ns)              -0.207     -0.148      0.023
+  max slew violators                   22         29          0
+  max capacitance violators            35          0          0
+  max fanout violators                  6          1          0
+
+The port skew item of clocks now passes. The clock slew fell from 44 pins at
+up to 247 ps to 3 pins at up to 203 ps, at the typical corner::
+
+  slew/func/typ_1p20V_25C: 202.91 ps (at most 150),
+    chips[3].receiver.deskew.pop_count[0]_reg/CLK; 3 of 7704 pins over
+
+That register hangs alone on a branch buffer of the tree 820 um away, and
+the split of slow clock nets left nets with one load alone. The tree budget
+got worse: scripts/clock_report.tcl reads 1.113 ns of skew and 4.130 ns of
+latest insertion at the slow corner, where R3 read 0.886 ns and 3.777 ns. The
+buffers on the split nets add a stage to their branches, and the leaf moves
+were judged with a fixed wire allowance of 0.2 ns a millimetre, which the
+routed taps exceeded. Hold buffers rose from 3.06% to 3.32% of the cell
+area, still under the bound of 8%.
+
+==========================  ===========  ===========  ===========
+Figure                      R2           R3           R4
+==========================  ===========  ===========  ===========
+Setup WNS, slow             -0.946 ns    +0.255 ns    +0.275 ns
+Hold WNS, fast              -0.037 ns    +0.032 ns    +0.023 ns
+Slew and capacitance        33, 26       0, 0         0, 0
+Clock nets over fanout 8    7            0            0
+Clock slew, typical         278.9 ps     247.3 ps     202.9 ps
+Port skew, slow             0.467 ns     0.507 ns     met
+Tree skew, slow             0.750 ns     0.886 ns     1.113 ns
+Hold buffers                5.76%        3.06%        3.32%
+East strip, routed          61.35%       32.2%        32.4%
+Sign-off checks failed      4            2            1
+==========================  ===========  ===========  ===========
+
+R2's tree skew was read on the placement estimate, R3's and R4's on the
+extracted SPEF of the views. R3's second failed check is rebuilt, since the
+committed views were still those of R2. R4's views are committed.
+
 3 Attempts that failed
 ======================
 
