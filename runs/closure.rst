@@ -167,8 +167,17 @@ Sign-off checks failed      4            2            1
 ==========================  ===========  ===========  ===========
 
 R2's tree skew was read on the placement estimate, R3's and R4's on the
-extracted SPEF of the views. R3's second failed check is rebuilt, since the
-committed views were still those of R2. R4's views are committed.
+extracted SPEF of the views. The first sign-off of R4 also failed rebuilt,
+since the committed views were still earlier copies. With R4's views and
+recorded figures committed (09edbd9), ``make signoff`` in the same build ran
+the sign-off again and ended::
+
+  SIGNOFF OPEN rda_ctb (not signed off): 30 passed; open: clocks
+
+The project's checks that follow it gave check_cells and hold_share PASS and
+clock_report FAIL (skew and insertion at the slow corner), which stopped make.
+Run by hand on R4, check_floorplan, the scan shift simulation through all 8
+chains and the four-state check pass.
 
 3 Attempts that failed
 ======================
