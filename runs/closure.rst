@@ -197,6 +197,15 @@ chains and the four-state check pass.
   route stages fail if any register changes its clock gate.
 * The first release build stopped at global route with no SRAM clock tap
   within 200 um of bank 6. The reach now doubles until a tap is found.
+* A repeater halfway along each slow clock net with a single load, for the
+  lone register of R4, was tried as R5: the ECO stage with that change on a
+  copy of R4's routed database, then ``signoff run --only
+  clocks,slack,electrical,equiv``. Slack, electrical and equivalence passed,
+  and the clock slew moved to 170 ps on 6 pins of the reader's data leaves
+  (``reader.data_mode[6]_reg/CLK``). The change is not kept. The split of a
+  slow net into two halves does not bring such leaves under the limit, so the
+  next attempt belongs in the clock stage, where a leaf cluster spanning
+  several hundred um can be broken up before routing.
 
 4 Congestion at the channel mouths
 ==================================
