@@ -8,6 +8,7 @@ source $flow_dir/report.tcl
 source $flow_dir/clock_report.tcl
 source $flow_dir/clock_balance.tcl
 source $flow_dir/clock_tree.tcl
+source $flow_dir/mirror.tcl
 load_stage $results_dir/3_place.odb
 set_fitted_parasitics
 
@@ -147,7 +148,9 @@ set_case_analysis 0 [get_ports scan_en]
 # ------------------------------------------------------------------------------
 
 detailed_placement
-optimize_mirroring
+# The placer's optimize_mirroring tries cells in an order that follows memory
+# addresses (flow/mirror.tcl); mirror_cells applies its rule in a fixed order.
+mirror_cells
 check_placement -verbose
 
 global_connect

@@ -42,10 +42,10 @@ SYNTH_INPUTS     := $(SYNTH_DESIGN) $(RTL_FILES) $(CELL_LIST) $(DONT_USE_FILE) \
 FLOORPLAN_INPUTS := $(FLOW_RESULTS)/1_synth.v $(SDC_FILES) $(DONT_USE_FILE) \
                     flow/setup.tcl flow/floorplan.tcl flow/io_place.tcl flow/macro_place.tcl flow/pdn.tcl
 PLACE_INPUTS     := $(FLOW_RESULTS)/2_floorplan.odb $(SDC_FILES) $(DONT_USE_FILE) \
-                    flow/setup.tcl flow/place.tcl flow/scan.tcl flow/report.tcl
+                    flow/setup.tcl flow/place.tcl flow/scan.tcl flow/report.tcl flow/mirror.tcl
 STAGE_SCRIPTS    := $(SDC_FILES) $(DONT_USE_FILE) flow/setup.tcl flow/report.tcl flow/clock_report.tcl \
                     flow/clock_balance.tcl
-CTS_INPUTS       := $(FLOW_RESULTS)/3_place.odb $(STAGE_SCRIPTS) flow/cts.tcl flow/clock_tree.tcl
+CTS_INPUTS       := $(FLOW_RESULTS)/3_place.odb $(STAGE_SCRIPTS) flow/cts.tcl flow/clock_tree.tcl flow/mirror.tcl
 GROUTE_INPUTS    := $(FLOW_RESULTS)/4_cts.odb $(STAGE_SCRIPTS) flow/global_route.tcl
 ROUTE_INPUTS     := $(FLOW_RESULTS)/5_1_grt.odb $(STAGE_SCRIPTS) flow/route.tcl
 FINAL_INPUTS     := $(FLOW_RESULTS)/5_2_eco.odb $(STAGE_SCRIPTS) flow/final.tcl
@@ -176,3 +176,31 @@ $(FLOW_RESULTS)/reports/3_place.png: $(FLOW_RESULTS)/3_place.odb scripts/layout_
 $(FLOW_RESULTS)/reports/6_final.png: $(FLOW_WORK)/6_final.def scripts/layout_picture.py
 	$(call flow_run,klayout -zz -r scripts/layout_picture.py -rd def_file=$(FLOW_WORK)/6_final.def \
 	    -rd lefs=$(PICTURE_LEFS) -rd png=$@,6_final_picture)
+
+# ------------------------------------------------------------------------------
+# Fingerprints
+# ------------------------------------------------------------------------------
+
+# A content fingerprint of each stage's database (scripts/fingerprint.py), for
+# comparing two builds: make fingerprints in each, then
+# make fingerprint-compare OTHER=<other build>/flow/fingerprints.
+FINGERPRINT_STAGES := 2_floorplan 3_place 4_cts 5_1_grt 5_route 5_2_eco 6_final
+FINGERPRINTS       := $(FLOW_WORK)/fingerprints
+OTHER              ?=
+
+.PHONY: fingerprints fingerprint-compare
+
+fingerprints: $(FINGERPRINTS)/1_synth.sha $(foreach stage,$(FINGERPRINT_STAGES),$(FINGERPRINTS)/$(stage)/summary.txt)
+
+$(FINGERPRINTS)/1_synth.sha: $(FLOW_RESULTS)/1_synth.v
+	@mkdir -p $(@D)
+	sha256sum < $< | cut -d' ' -f1 > $@
+
+$(FINGERPRINTS)/%/summary.txt: $(FLOW_RESULTS)/%.odb scripts/fingerprint.py
+	@rm -rf $(@D)
+	openroad -python -exit scripts/fingerprint.py -- dump $< $(@D) > $(FINGERPRINTS)/$*.log 2>&1 \
+	    || { tail -20 $(FINGERPRINTS)/$*.log; exit 1; }
+
+fingerprint-compare: fingerprints
+	@test -n "$(OTHER)" || { echo "fingerprint-compare: give OTHER=<other build>/flow/fingerprints"; exit 1; }
+	python3 scripts/fingerprint.py table $(FINGERPRINTS) $(OTHER) $(FINGERPRINT_STAGES)

@@ -4,6 +4,7 @@
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/setup.tcl
+source $flow_dir/mirror.tcl
 load_stage $results_dir/2_floorplan.odb
 
 set_routing_layers -signal [join $signal_layers -]
@@ -142,7 +143,9 @@ repair_timing -setup -repair_tns 100
 # ------------------------------------------------------------------------------
 
 detailed_placement
-optimize_mirroring
+# The placer's optimize_mirroring tries cells in an order that follows memory
+# addresses (flow/mirror.tcl); mirror_cells applies its rule in a fixed order.
+mirror_cells
 check_placement -verbose
 
 # ------------------------------------------------------------------------------
