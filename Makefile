@@ -41,7 +41,7 @@ SIGNOFF_FLAGS ?=
 PLACED := $(BUILD)/$(TOP)/3_place.odb
 FINAL  := $(BUILD)/$(TOP)/6_final.odb
 
-.PHONY: cells bench early check scan model model-faults probes probe-faults docs
+.PHONY: cells bench early check scan model model-faults probes probe-faults docs fingerprint-faults
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/bench
@@ -76,6 +76,11 @@ probe-faults:
 
 model-faults:
 	tests/cases/model_faults.sh
+
+# The fingerprint comparison on a copy of the final database with one cell
+# moved by a site and one with a net's wire removed
+fingerprint-faults:
+	tests/cases/fingerprint_faults.sh $(FINAL)
 
 ci: docs bench place early check scan xcheck
 

@@ -51,11 +51,11 @@ def wire_tokens(odb, wire):
         if op == D.END_DECODE:
             break
         if op in (D.PATH, D.JUNCTION, D.SHORT, D.VWIRE):
-            rule = dec.getRule()
+            # getRule() is only valid after a RULE opcode; the raw encoding
+            # below holds a path's rule.
             tag = {D.PATH: "path", D.JUNCTION: "junction", D.SHORT: "short", D.VWIRE: "vwire"}[op]
             extra = f" j{dec.getJunctionValue()}" if op != D.PATH else ""
-            out.append(f"{tag} {dec.getLayer().getName()} {dec.getWireType()}"
-                       f"{' ' + rule.getName() if rule else ''}{extra}")
+            out.append(f"{tag} {dec.getLayer().getName()} {dec.getWireType()}{extra}")
         elif op == D.POINT:
             x, y = dec.getPoint()
             out.append(f"({x} {y})")
@@ -67,7 +67,9 @@ def wire_tokens(odb, wire):
         elif op == D.VIA:
             out.append(f"via {dec.getVia().getName()}")
         elif op == D.RECT:
-            out.append("rect " + " ".join(str(v) for v in dec.getRect()))
+            # The Python binding gives no values of a patch; the raw encoding
+            # below carries them.
+            out.append("rect")
         elif op == D.ITERM:
             it = dec.getITerm()
             out.append(f"iterm {it.getInst().getName()}/{it.getMTerm().getName()}")
@@ -77,6 +79,10 @@ def wire_tokens(odb, wire):
             out.append(f"rule {dec.getRule().getName()}")
         else:
             raise RuntimeError(f"unknown wire opcode {op}")
+    raw = hashlib.sha1()
+    for index in range(wire.length()):
+        raw.update(f"{wire.getOpcode(index)}:{wire.getData(index)};".encode())
+    out.append("raw " + raw.hexdigest())
     return out
 
 
