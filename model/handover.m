@@ -16,21 +16,29 @@ const
   GROUPS         : 2;
   WINDOWS        : 3;
   AGE_OLD        : 3;
+  AGE_HELD       : 1;
 
   -- Rules of the specification. Each can be set false to replay its
   -- counterexample. ADOPT_CLOSES true restores the earlier rule, in which
   -- adoption closed a written window, and replays its double emission.
-  TIMEOUT        : true;
-  TWO_GROUP_RULE : true;
-  LATE_RELEASE   : true;
-  ADOPT_CLOSES   : false;
+  -- DROP_WAITING_WINDOW false restores the earlier reader, which let the
+  -- rest of a waiting window stay queued after one of its banks was taken
+  -- back.
+  TIMEOUT             : true;
+  TWO_GROUP_RULE      : true;
+  LATE_RELEASE        : true;
+  ADOPT_CLOSES        : false;
+  DROP_WAITING_WINDOW : true;
 
   -- Front-end restarts are left out. With three window numbers every
   -- restart resends a number that the front end sent within the last two
   -- windows, and the specification takes a second emission after such a
   -- resend as a property of the front end's numbering. RESTARTS true puts
-  -- them back, and the model then fails on "window emitted twice".
-  RESTARTS       : false;
+  -- them back. The model then fails on "bank of a dropped window held",
+  -- where a chip closes the resent number after a take-back dropped the
+  -- earlier window of that number, and without that check on "window
+  -- emitted twice".
+  RESTARTS            : false;
 
 type
   chip_t    : 0 .. CHIPS - 1;
@@ -96,6 +104,7 @@ var
   may_fall_silent : array [chip_t] of boolean;
   fill            : array [bank_t] of window_t;
   started         : array [0 .. AGE_OLD - 1] of boolean;
+  dropped         : array [0 .. AGE_HELD] of boolean;
 
 -- ----------------------------------------------------------------------------
 -- Helpers
@@ -397,6 +406,10 @@ ruleset d: step_t do
       started[a] := started[a - 1];
     end;
     started[0] := false;
+    for a := AGE_HELD to 1 by -1 do
+      dropped[a] := dropped[a - 1];
+    end;
+    dropped[0] := false;
   end;
 end;
 
@@ -467,6 +480,7 @@ procedure receive(m: message_t);
 var
   c: chip_t;
   b: bank_t;
+  w: window_t;
 begin
   c := m.chip;
   b := bank(c, m.side);
@@ -475,9 +489,24 @@ begin
   -- take-back of the chip's other bank
   if held[c].hold = QUEUED then
     assert held[c].side != m.side "close of a bank the reader still holds";
+    w := held[c].window;
+    if held[c].age <= AGE_HELD then
+      dropped[held[c].age] := true;
+    end;
     dequeue(c);
     undefine held[c];
     held[c].hold := NONE;
+
+    -- rest of the waiting window
+    if DROP_WAITING_WINDOW then
+      for x: chip_t do
+        if held[x].hold = QUEUED & held[x].window = w then
+          dequeue(x);
+          release(x);
+        end;
+      end;
+    end;
+
     update_collect();
   elsif held[c].hold = READING then
     assert held[c].side != m.side "close of a bank the reader still holds";
@@ -640,6 +669,9 @@ begin
   for a: 0 .. AGE_OLD - 1 do
     started[a] := false;
   end;
+  for a: 0 .. AGE_HELD do
+    dropped[a] := false;
+  end;
   message.pending := false;
   queued := 0;
   emit.active := false;
@@ -664,6 +696,17 @@ invariant "held bank taken back only by a close on its way"
   forall c: chip_t do
     (held[c].hold != NONE & owner[bank(c, held[c].side)] = PACKER) ->
       (message.pending & message.chip = c)
+  end;
+
+-- A queued bank of a dropped window could still be emitted, or be taken back
+-- again and count OVERRUN twice. A window that has started is cut and not
+-- dropped, so banks being read are left out. A drop is kept until it is
+-- AGE_HELD windows old. A queued bank is two windows old only after a close
+-- by adoption (ADOPT_CLOSES), which fails on "window emitted twice", and from
+-- AGE_OLD on its window is not told apart, as for that property.
+invariant "bank of a dropped window held"
+  forall c: chip_t do
+    (held[c].hold = QUEUED & held[c].age <= AGE_HELD) -> !dropped[held[c].age]
   end;
 
 -- Emitting means a beat is enabled, and a close leaves a message pending,

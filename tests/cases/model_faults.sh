@@ -21,6 +21,7 @@ switches=(
   "handover|TWO_GROUP_RULE=false|chip not on the window of two successive valid headers"
   "handover|LATE_RELEASE=false|window emitted twice"
   "handover|ADOPT_CLOSES=true|window emitted twice"
+  "handover|DROP_WAITING_WINDOW=false|bank of a dropped window held"
   "reader_pipeline|KILL_ON_TAKE_BACK=false|data of a taken-back bank captured as valid"
   "reader_pipeline|RELEASE_AFTER_CAPTURE=false|data of a taken-back bank captured as valid"
 )
