@@ -82,7 +82,7 @@ model-faults:
 fingerprint-faults:
 	tests/cases/fingerprint_faults.sh $(FINAL)
 
-ci: docs bench place early check scan xcheck
+ci: docs bench probes place early check scan xcheck
 
 # ------------------------------------------------------------------------------
 # Sign-off

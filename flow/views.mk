@@ -27,7 +27,7 @@ VIEWS_TO_COMMIT := $(FLOW_DESIGN).lef $(notdir $(VIEWS_LIBS)) $(FLOW_DESIGN)_pin
 ABSTRACT_FAULTS := $(VIEWS_WORK)/abstract_faults.lef
 SDC_FAULTS      := $(VIEWS_WORK)/sdc_faults
 
-.PHONY: views views-copy abstract-faults sdc-faults
+.PHONY: views views-copy abstract-faults sdc-faults handoff-compare
 
 views: $(VIEWS_LAYOUT) $(VIEWS_LIBS) $(VIEWS_SDCS) $(VIEWS_REPORTS) $(VIEWS_GDS)
 	tclsh scripts/check_abstract.tcl $(VIEWS_DIR)/$(FLOW_DESIGN).lef
@@ -135,3 +135,15 @@ sdc-faults: $(VIEWS_DIR)/$(FLOW_DESIGN)_func.sdc $(VIEWS_DIR)/$(FLOW_DESIGN).v \
 	    echo "check_sdc passed $(SDC_FAULTS)/misspelt_port.sdc"; exit 1; fi
 	cat $(SDC_FAULTS)/misspelt_port.log
 	grep -q "out_redy" $(SDC_FAULTS)/misspelt_port.log || { echo "the log does not name out_redy"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Hand-off SDC against the flow's SDC
+# ------------------------------------------------------------------------------
+
+# Worst port slacks of each group under both functional SDCs at the slow
+# corner. The flow's SDC derates the arrival at its reference register, and
+# the hand-off SDC does not.
+handoff-compare: $(VIEWS_DIR)/$(FLOW_DESIGN)_func.sdc $(VIEWS_DIR)/$(FLOW_DESIGN)_slow.spef
+	@mkdir -p $(VIEWS_WORK)
+	ODB=$(FLOW_RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS_DIR) \
+	    tclsh scripts/compare_handoff_sdc.tcl | tee $(VIEWS_WORK)/handoff_compare.txt
