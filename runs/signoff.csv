@@ -2,16 +2,16 @@ name,figure,value
 rda_ctb,bench_cycles,8728
 rda_ctb,bench_latency_cycles,11
 rda_ctb,bench_window_cycles,512
-rda_ctb,cell_area_um2,853216
+rda_ctb,cell_area_um2,853684
 rda_ctb,core_area_um2,3.06979e+06
 rda_ctb,die_area_um2,3.14748e+06
-rda_ctb,excepted_endpoints,12916
+rda_ctb,excepted_endpoints,12948
 rda_ctb,exceptions,10
-rda_ctb,hold_slack_ns,0.047634
+rda_ctb,hold_slack_ns,0.040207
 rda_ctb,max_delays_ns,47.14
 rda_ctb,period_ns,7.14
-rda_ctb,power_mw,47.2492
-rda_ctb,setup_slack_ns,0.4568
+rda_ctb,power_mw,47.2514
+rda_ctb,setup_slack_ns,0.496379
 rda_ctb,synth_cells,36717
-rda_ctb,timed_endpoints,60320
-rda_ctb,wire_length_um,2.95317e+06
+rda_ctb,timed_endpoints,60336
+rda_ctb,wire_length_um,2.95465e+06
