@@ -805,6 +805,13 @@ The models found the rules below, which the design follows.
 * The packer's port holds A_REN low, so A_DOUT of the kit's macro keeps the
   last read word while the pipeline stalls.
 
+The hand-over model also holds the rule of section 5.7, which the bench found
+after the RTL was written. A take-back of a bank whose window has not started
+drops that window whole, and the reader releases the window's other waiting
+banks in the same step. The model checks that no waiting bank of a dropped
+window remains, so such a window is never started, never taken back a second
+time and never closed again.
+
 The models cover one chip pair, two groups of two bins, window numbers of two
 bits and a timeout without a cycle count. They leave out event counters,
 resets, header errors other than a missing window, the interface assumption on

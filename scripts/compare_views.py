@@ -1,3 +1,7 @@
+# ==============================================================================
+#  compare_views.py         views of two builds compared
+# ==============================================================================
+
 """Compare the views of two builds.
 
     python3 scripts/compare_views.py VIEWS_A VIEWS_B

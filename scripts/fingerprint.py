@@ -1,3 +1,7 @@
+# ==============================================================================
+#  fingerprint.py           content fingerprint of a design database
+# ==============================================================================
+
 """Content fingerprint of a design database, for comparing two builds.
 
 Dump (inside OpenROAD's Python):
