@@ -68,9 +68,10 @@ integration notes, section 2, list every view and how the top uses it.
 3 Rebuilding
 ============
 
-The release is rebuilt and signed off from a clean checkout with one command::
+The release commit is 3c25347. It is rebuilt and signed off from a clean
+checkout of that commit, with an empty build folder, by one command::
 
-  make signoff
+  make signoff SIGNOFF_FLAGS=--release
 
 This runs the whole flow from synthesis to GDS into build/rda_ctb, writes the
 hand-off views into build/rda_ctb/views, runs the ``signoff`` command on the
@@ -82,25 +83,26 @@ build needs the following, as the README lists them:
 * The IHP SG13G2 PDK, found through ``$PDK_ROOT``.
 
 The approved cell list is derived from the installed library during the
-build. ``make views-copy`` copies the rebuilt abstract, timing models and pin
+build. Builds D7, D8, R7 and R8 of the same flow gave the same databases at
+every stage and the same views (runs/reproducibility.rst), so the committed
+views match a rebuild with the same tools and kit. The flow runs at
+8 threads unless FLOW_THREADS says otherwise. A build at another thread
+count or on another machine was not compared. ``make views-copy`` copies the rebuilt abstract, timing models and pin
 table into views/ when they are to be committed again.
 
 The block is signed off when one such run gives SIGNOFF PASS and every check
 of the project passes. Until then each miss stands in signoff/pending with its
 figure and cause.
 
-4 Open items
-============
+4 Sign-off
+==========
 
-The sign-off run of this release is run R6 of the run table (runs/), which
-gives its commit and its figures, with R6b as the sign-off of its layout.
-R6, ``make signoff`` on a clean checkout of commit 7ce2d02 with an empty
-build folder, passed every sign-off check but [[rebuilt]], because the
-committed timing models came from an earlier build of the same inputs and
-the flow does not build the same database twice. Its models were committed
-in 3a5705e, and R6b, the same command with a copy of R6's build at that
-commit, gave SIGNOFF PASS and passed every check of the project. So the
-layout of R6 is signed off, with the views committed in views/, but no single
-run from an empty build has signed off the release commit. signoff/pending
-holds no row, and the README lists the other open points.
-
+The release run is run R8 of the run table (runs/), the command above on a
+clean checkout of commit 3c25347 with an empty build folder, run once and not
+resumed. It ended in SIGNOFF PASS with the release bars (31 checks, the
+record included), and the project's own checks of ``make signoff``
+passed: the cell list, the hold buffer share (0.27%), the clock report at the
+slow and fast corners (core_clk skew 0.578 ns and latest insertion 3.395 ns
+at the slow corner), the floorplan and scan targets, the scan shift
+simulation and the four-state check. signoff/pending holds no row. The README lists the points that stay
+open.

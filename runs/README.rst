@@ -24,6 +24,10 @@ R4     sign-off    +0.275    0         +0.023    0         0      869,083     cl
 D6     ECO         +0.356    0         +0.043    0         \-     852,612     clock_tree.rst
 R6     sign-off    +0.457    0         +0.048    0         0      853,216     clock_tree.rst
 R6b    sign-off    +0.457    0         +0.048    0         0      853,216     clock_tree.rst
+D7     ECO         +0.496    0         +0.040    0         \-     853,684     reproducibility.rst
+D8     ECO         +0.496    0         +0.040    0         \-     853,684     reproducibility.rst
+R7     sign-off    +0.496    0         +0.040    0         0      853,684     reproducibility.rst
+R8     sign-off    +0.496    0         +0.040    0         0      853,684     reproducibility.rst
 =====  ==========  ========  ========  ========  ========  =====  ==========  ===========================
 
 Hold is not judged before the clock tree, because the clocks are still ideal.
@@ -48,29 +52,45 @@ project check. The
 record clock_tree.rst gives the clock tree redesign, its trials C0 to C5 and
 the before-and-after figures.
 
-The picture rda_ctb_layout.png is generated from the final database of R6 by
-``make runs-picture`` (scripts/layout_picture.py, then a resize).
-runs/signoff.csv holds the main figures of R6b, written by
-``make signoff SIGNOFF_FLAGS=--record``.
+D7 and D8 are ``make final views fingerprints`` on two clean clones of commit
+ed4758c, each with an empty build folder, run side by side. Their databases
+are equal at every stage, and so are their views (reproducibility.rst). D7's
+views were committed in ef57497. R7 is ``make signoff
+SIGNOFF_FLAGS="--release --record"`` on a clean clone of ef57497 with an
+empty build folder. Its flow and views ran through, and then the command
+stopped on its flags (SIGNOFF ERROR: a release compares its figures with the
+record, which is written in a run of its own). The sign-off then ran with
+``--record`` alone on R7's build (SIGNOFF PASS, 30 checks), the project's
+checks passed on it, and its record was committed in 3c25347. R8, the release
+run, is ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of 3c25347
+with an empty build folder, run once and not resumed: SIGNOFF PASS with the
+release bars, and every check of the project passes. R7 and R8 built the same
+databases as D7 and D8.
 
-The wall time of each stage of R6 is given below, from its
+The picture rda_ctb_layout.png is generated from the final database of R8 by
+``make runs-picture`` (scripts/layout_picture.py, then a resize).
+runs/signoff.csv holds the main figures of R7, written by its ``--record``
+run, which R8's release bars compared within 2%.
+
+The wall time of each stage of R8 is given below, from its
 logs/stage_times.txt, on this machine's 15 cores with the flow at 8 threads.
-It serves to plan work within a session. R6's sign-off ran beside R6b's, so
-both shared the cores. R6's ``make signoff`` took 68 min in all, R6b's 25 min.
+It serves to plan work within a session. A CI run shared the machine with R8
+until the start of detailed routing, and lighter work after that. R8's
+``make signoff`` took 75 min in all.
 
 ==========================  ==========
 Stage                       Wall time
 ==========================  ==========
-Synthesis                   51 s
-Floorplan                   9 s
-Placement                   127 s
-Clock tree                  132 s
-Global route                155 s
-Detailed route              957 s
-ECO                         1,030 s
-Final, GDS, picture         73 s
-Views                       134 s
-Flow, synthesis to views    44 min
-Sign-off (signoff run)      23 min
-Project checks              2 min (R6b)
+Synthesis                   38 s
+Floorplan                   6 s
+Placement                   130 s
+Clock tree                  151 s
+Global route                167 s
+Detailed route              1,033 s
+ECO                         1,580 s
+Final, GDS, picture         79 s
+Views                       101 s
+Flow, synthesis to views    55 min
+Sign-off (signoff run)      19 min
+Project checks              2 min
 ==========================  ==========

@@ -160,4 +160,5 @@ by stage count, and 137 delay stages in front of the taps make up the rest,
 0.472 ns on the mean path. The taps are balanced on the placement estimate
 only. Two builds of the same inputs (D6 and R6) gave the same tree-stage
 reports but different databases, and from global route on different
-layouts, for a cause that was not found.
+layouts. The cause was found later in the placer's mirroring step, whose
+order follows memory addresses (reproducibility.rst).
