@@ -30,6 +30,7 @@ cells: $(CELL_LIST)
 
 include flow/flow.mk
 include flow/views.mk
+include eco/eco.mk
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -97,6 +98,7 @@ signoff: final views
 	ODB=$(FINAL) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	tests/scan/run.sh $(FINAL)
 	tests/xcheck/run.sh
+	$(MAKE) --no-print-directory eco-signoff
 
 runs-picture: $(BUILD)/$(TOP)/reports/6_final.png
 	convert $< -resize 800x -colors 32 PNG8:runs/rda_ctb_layout.png

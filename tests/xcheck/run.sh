@@ -5,7 +5,7 @@
 #
 # Usage: tests/xcheck/run.sh [CASE.sed]
 #
-# Without an argument the RTL of design.json is simulated. With a case, the
+# Without an argument the RTL of design.json (or of DESIGN_JSON) is simulated. With a case, the
 # sed script is first applied to a copy of the RTL file named on its
 # "# target:" line, and the run must then fail; the case kept for this is
 # tests/cases/xcheck_unreset_valid.sed, which removes the reset of out_valid.
@@ -14,7 +14,8 @@
 set -uo pipefail
 
 cd "$(dirname "$0")/../.."
-work=build/tb/xcheck
+work=${WORK:-build/tb/xcheck}
+design=${DESIGN_JSON:-design.json}
 sram=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
@@ -33,10 +34,10 @@ for model in "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
              "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v"; do
   [ -f "$model" ] || fail "$model missing"
 done
-[ -f design.json ] || fail "design.json missing"
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-  || fail "design.json has no file list"
-[ -n "$files" ] || fail "design.json lists no RTL"
+[ -f "$design" ] || fail "$design missing"
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+  || fail "$design has no file list"
+[ -n "$files" ] || fail "$design lists no RTL"
 
 rm -rf "$work"
 mkdir -p "$work"
