@@ -207,3 +207,25 @@ eco-signoff: eco-final eco-views
 	ODB=$(ECO_FINAL) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	tests/scan/run.sh $(ECO_FINAL)
 	WORK=$(ECO_WORK)/xcheck DESIGN_JSON=$(ECO_SOURCE)/design.json tests/xcheck/run.sh
+
+# ------------------------------------------------------------------------------
+# Liberty arcs that moved, and checks on bad inputs
+# ------------------------------------------------------------------------------
+
+ECO_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+eco-arcs: eco-views
+	for corner in $(ECO_CORNERS); do \
+	    python3 scripts/liberty_arcs.py views/rda_ctb_$$corner.lib $(ECO_RESULTS)/views/rda_ctb_$$corner.lib; \
+	done | tee $(ECO_RESULTS)/reports/liberty_arcs.txt
+
+# The proof must fail on the unpatched base netlist, and the arc compare on
+# a model that lost one arc.
+eco-faults: $(ECO_FLOW)/base_final.v $(ECO_RESULTS)/1_synth.v
+	if python3 eco/logic_eco.py check $(ECO_FLOW)/base_final.v $(ECO_RESULTS)/1_synth.v \
+	    $(ECO_LIBERTY) $(ECO_FLOW)/check_faults $(ECO_COMPARE); then \
+	    echo "eco-faults: the unpatched netlist passed the proof"; exit 1; fi
+	python3 tests/cases/liberty_arc_removed.py views/rda_ctb_slow_1p08V_125C.lib $(ECO_FLOW)/arc_removed.lib
+	if python3 scripts/liberty_arcs.py views/rda_ctb_slow_1p08V_125C.lib $(ECO_FLOW)/arc_removed.lib; then \
+	    echo "eco-faults: the arc compare missed a removed arc"; exit 1; fi
+	@echo "eco-faults: both bad inputs fail"

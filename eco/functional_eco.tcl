@@ -216,37 +216,113 @@ foreach entry $removed {
 # ------------------------------------------------------------------------------
 
 # Each new cell starts at the mean of the pins that it connects to, new
-# cells included once they have a place. Every other cell is locked while
-# the detailed placer makes the new ones legal.
-set places [dict create]
-for {set pass 0} {$pass < 6} {incr pass} {
-    foreach inst $new_cells {
-        set xs {}
-        set ys {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-            foreach other [$net getITerms] {
-                set owner [$other getInst]
-                if {$owner eq $inst || [is_antenna $owner]} continue
-                if {[dict exists $places [$owner getName]]} {
-                    lassign [dict get $places [$owner getName]] x y
-                } elseif {[$owner getPlacementStatus] in {PLACED LOCKED FIRM}} {
-                    lassign [$other getAvgXY] valid x y
-                    if {!$valid} continue
-                } else {
-                    continue
+# cells included once they have a place.
+proc place_targets {new_cells} {
+    set places [dict create]
+    for {set pass 0} {$pass < 6} {incr pass} {
+        foreach inst $new_cells {
+            set xs {}
+            set ys {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                foreach other [$net getITerms] {
+                    set owner [$other getInst]
+                    if {$owner eq $inst || [is_antenna $owner]} continue
+                    if {[dict exists $places [$owner getName]]} {
+                        lassign [dict get $places [$owner getName]] x y
+                    } elseif {[$owner getPlacementStatus] in {PLACED LOCKED FIRM}} {
+                        lassign [$other getAvgXY] valid x y
+                        if {!$valid} continue
+                    } else {
+                        continue
+                    }
+                    lappend xs $x
+                    lappend ys $y
                 }
-                lappend xs $x
-                lappend ys $y
+            }
+            if {[llength $xs]} {
+                dict set places [$inst getName] [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                                                      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
             }
         }
-        if {[llength $xs]} {
-            dict set places [$inst getName] [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-                                                  [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+    }
+    return $places
+}
+
+# Copies of a net that the placement and repair buffers made: the nets
+# behind its non-inverting buffers, as far as they go.
+proc net_copies {net} {
+    set copies [list $net]
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        foreach iterm [net_readers $current] {
+            set inst [$iterm getInst]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend copies [$output getNet]
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return $copies
+}
+
+proc driver_xy {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] valid x y
+            if {$valid} { return [list $x $y] }
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] valid x y
+        if {$valid} { return [list $x $y] }
+    }
+    return {}
+}
+
+# A new cell reads a base net from the copy whose driver is nearest, as
+# long as that copy keeps under the fanout limit. Read at the register
+# itself, a far new load slowed every path of that register: the first
+# trial lost 0.4 ns of setup slack on a close_valid register.
+set places [place_targets $new_cells]
+set retapped 0
+foreach inst $new_cells {
+    lassign [dict get $places [$inst getName]] cell_x cell_y
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [dict exists $new_nets [$net getName]]} continue
+        set best $net
+        set best_distance 1e30
+        foreach copy [net_copies $net] {
+            set place [driver_xy $copy]
+            if {$place eq ""} continue
+            set readers [llength [net_readers $copy]]
+            if {$copy ne $net && $readers >= 7} continue
+            lassign $place x y
+            set distance [expr {abs($x - $cell_x) + abs($y - $cell_y)}]
+            if {$distance < $best_distance} {
+                set best $copy
+                set best_distance $distance
+            }
+        }
+        if {$best ne $net} {
+            $iterm disconnect
+            $iterm connect $best
+            dict set touched [$best getName] $best
+            puts "eco: [$inst getName]/[[$iterm getMTerm] getName] reads [$best getName] for [$net getName]"
+            incr retapped
         }
     }
 }
+puts "eco: $retapped new cell inputs read a nearer copy of their net"
+set places [place_targets $new_cells]
+
 foreach inst $new_cells {
     if {![dict exists $places [$inst getName]]} {
         error "[$inst getName] connects to nothing placed"
@@ -257,6 +333,8 @@ foreach inst $new_cells {
     $inst setPlacementStatus PLACED
 }
 
+# Every other cell is locked while the detailed placer makes the new ones
+# legal.
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $new_cells $inst] >= 0} continue
@@ -296,6 +374,11 @@ global_connect
 set route_args [list -output_drc $reports_dir/eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_args
 
+set diodes_before [dict create]
+foreach inst [$block getInsts] {
+    if {[is_antenna $inst]} { dict set diodes_before [$inst getName] 1 }
+}
+
 for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
     remove_fillers
     repair_antennas sg13g2_antennanp -iterations 3
@@ -303,6 +386,16 @@ for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
     global_connect
     detailed_route {*}$route_args
 }
+
+# The repair names its diodes by a count, which can give a new diode the
+# name of one that the sweep removed. New diodes are named apart.
+set diodes 0
+foreach inst [$block getInsts] {
+    if {![is_antenna $inst] || [dict exists $diodes_before [$inst getName]]} continue
+    $inst rename eco_antenna_$diodes
+    incr diodes
+}
+puts "eco: $diodes antenna diodes added"
 
 # ------------------------------------------------------------------------------
 # Checks

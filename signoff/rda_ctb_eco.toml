@@ -23,11 +23,15 @@ gds   = "$results/6_final.gds"
 #  Frozen layout of release 1.0
 # ------------------------------------------------------------------------------
 
+# The patch adds 21 gates (eco_cell_*) and no register, so no added cell
+# breaks placement or the clock tree. The six gates below are the dead part of
+# the old cones of reader.stop_reg/D and the overrun event register's D, which
+# nothing reads after the patch, and are removed with them.
 [frozen]
 start  = "$base/6_final.odb"
 keep   = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
-reason = ""
+except = ["_50785_", "_52124_", "_52125_", "_52126_", "_52127_", "place8200"]
+reason = "removed dead gates of the ECO (6): _50785_, _52124_ to _52127_ and the placement buffer place8200 drove only the old next-state logic of reader.stop_reg and of the OVERRUN event register"
 
 # ------------------------------------------------------------------------------
 #  Hand-off views of the ECO
