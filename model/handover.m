@@ -68,11 +68,11 @@ type
 
   message_t : record
     pending    : boolean;
-    chip       : chip_t;
     side       : side_t;
     window     : window_t;
     age        : age_t;
   end;
+  closes_t  : array [chip_t] of message_t;
 
   held_t    : record
     hold       : hold_t;
@@ -91,7 +91,7 @@ type
 var
   owner           : array [bank_t] of owner_t;
   packer          : array [chip_t] of packer_t;
-  message         : message_t;
+  message         : closes_t;
   held            : array [chip_t] of held_t;
   order           : array [0 .. CHIPS - 1] of chip_t;
   queued          : 0 .. CHIPS;
@@ -129,7 +129,19 @@ end;
 -- wins over a start or a timeout in the same cycle.
 function quiet(): boolean;
 begin
-  return !message.pending;
+  return forall c: chip_t do !message[c].pending end;
+end;
+
+-- Two chips can close in one cycle when both write the last samples of the
+-- window. The second chip then writes while the close of the first is still
+-- on its way, and the reader takes both closes in one step. A close on a
+-- header of the next window comes a packet earlier and is never joined.
+function joins_close(c: chip_t): boolean;
+begin
+  return packer[c].next_group = GROUPS & !message[c].pending &
+    exists x: chip_t do
+      message[x].pending & packer[x].next_group = GROUPS & !packer[x].writing
+    end;
 end;
 
 function shifted(w: window_t; d: step_t): window_t;
@@ -191,14 +203,13 @@ begin
   b := bank(c, packer[c].side);
   other := bank(c, 1 - packer[c].side);
   assert owner[b] = PACKER "packer closes a bank it does not own";
-  assert quiet() "two closes in flight";
+  assert !message[c].pending "two closes of a chip in flight";
 
   owner[b] := READER;
-  message.pending := true;
-  message.chip := c;
-  message.side := packer[c].side;
-  message.window := packer[c].window;
-  message.age := packer[c].age;
+  message[c].pending := true;
+  message[c].side := packer[c].side;
+  message[c].window := packer[c].window;
+  message[c].age := packer[c].age;
 
   if owner[other] = READER then
     owner[other] := PACKER;
@@ -335,7 +346,8 @@ ruleset c: chip_t do
   end;
 
   rule "samples of an accepted header"
-    packer[c].live & !packer[c].silent & samples_due(c) & quiet()
+    packer[c].live & !packer[c].silent & samples_due(c) &
+    (quiet() | joins_close(c))
   ==>
   begin
     write_group(c, packer[c].next_group - 1);
@@ -476,62 +488,77 @@ begin
   emit.active := false;
 end;
 
-procedure receive(m: message_t);
+procedure receive(m: closes_t);
 var
-  c: chip_t;
   b: bank_t;
-  w: window_t;
+  taken: array [window_t] of boolean;
+  cut: boolean;
 begin
-  c := m.chip;
-  b := bank(c, m.side);
-  assert owner[b] = READER "close without hand-over";
+  for w: window_t do
+    taken[w] := false;
+  end;
+  cut := false;
 
-  -- take-back of the chip's other bank
-  if held[c].hold = QUEUED then
-    assert held[c].side != m.side "close of a bank the reader still holds";
-    w := held[c].window;
-    if held[c].age <= AGE_HELD then
-      dropped[held[c].age] := true;
-    end;
-    dequeue(c);
-    undefine held[c];
-    held[c].hold := NONE;
+  -- take-backs of the closing chips' other banks
+  for c: chip_t do
+    if m[c].pending then
+      b := bank(c, m[c].side);
+      assert owner[b] = READER "close without hand-over";
 
-    -- rest of the waiting window
-    if DROP_WAITING_WINDOW then
-      for x: chip_t do
-        if held[x].hold = QUEUED & held[x].window = w then
-          dequeue(x);
-          release(x);
+      if held[c].hold = QUEUED then
+        assert held[c].side != m[c].side "close of a bank the reader still holds";
+        taken[held[c].window] := true;
+        if held[c].age <= AGE_HELD then
+          dropped[held[c].age] := true;
         end;
+        dequeue(c);
+        undefine held[c];
+        held[c].hold := NONE;
+      elsif held[c].hold = READING then
+        assert held[c].side != m[c].side "close of a bank the reader still holds";
+        undefine held[c];
+        held[c].hold := NONE;
+        emit.lost[c] := true;
+        cut := true;
       end;
-    end;
-
-    update_collect();
-  elsif held[c].hold = READING then
-    assert held[c].side != m.side "close of a bank the reader still holds";
-    undefine held[c];
-    held[c].hold := NONE;
-    emit.lost[c] := true;
-    -- no vector in progress, so the window ends here
-    if emit.group = 0 then
-      end_window();
     end;
   end;
 
-  timed_out[c] := false;
+  -- rest of a waiting window
+  if DROP_WAITING_WINDOW then
+    for x: chip_t do
+      if held[x].hold = QUEUED & taken[held[x].window] then
+        dequeue(x);
+        release(x);
+      end;
+    end;
+  end;
 
-  if LATE_RELEASE & !isundefined(last_window) & m.window = last_window then
-    owner[b] := PACKER;
-    undefine fill[b];
-  else
-    held[c].hold := QUEUED;
-    held[c].side := m.side;
-    held[c].window := m.window;
-    held[c].age := m.age;
-    order[queued] := c;
-    queued := queued + 1;
-    update_collect();
+  -- no vector in progress, so the window ends here
+  if cut & emit.group = 0 then
+    end_window();
+  end;
+
+  update_collect();
+
+  -- closed banks, in chip order
+  for c: chip_t do
+    if m[c].pending then
+      b := bank(c, m[c].side);
+      timed_out[c] := false;
+      if LATE_RELEASE & !isundefined(last_window) & m[c].window = last_window then
+        owner[b] := PACKER;
+        undefine fill[b];
+      else
+        held[c].hold := QUEUED;
+        held[c].side := m[c].side;
+        held[c].window := m[c].window;
+        held[c].age := m[c].age;
+        order[queued] := c;
+        queued := queued + 1;
+        update_collect();
+      end;
+    end;
   end;
 end;
 
@@ -577,15 +604,17 @@ begin
   end;
 end;
 
-rule "reader takes a close"
-  message.pending
+rule "reader takes the closes"
+  !quiet()
 ==>
 var
-  m: message_t;
+  m: closes_t;
 begin
   m := message;
   undefine message;
-  message.pending := false;
+  for c: chip_t do
+    message[c].pending := false;
+  end;
   receive(m);
 end;
 
@@ -659,6 +688,7 @@ begin
     packer[c].open := false;
     packer[c].writing := false;
     packer[c].repeated := false;
+    message[c].pending := false;
     held[c].hold := NONE;
     timed_out[c] := false;
     may_fall_silent[c] := c = silent_chip;
@@ -672,7 +702,6 @@ begin
   for a: 0 .. AGE_HELD do
     dropped[a] := false;
   end;
-  message.pending := false;
   queued := 0;
   emit.active := false;
 end;
@@ -689,13 +718,13 @@ invariant "reader-owned bank is held or its close is on its way"
   forall b: bank_t do
     owner[b] = READER ->
       ((held[chip_of(b)].hold != NONE & held[chip_of(b)].side = side_of(b)) |
-       (message.pending & message.chip = chip_of(b) & message.side = side_of(b)))
+       (message[chip_of(b)].pending & message[chip_of(b)].side = side_of(b)))
   end;
 
 invariant "held bank taken back only by a close on its way"
   forall c: chip_t do
     (held[c].hold != NONE & owner[bank(c, held[c].side)] = PACKER) ->
-      (message.pending & message.chip = c)
+      message[c].pending
   end;
 
 -- A queued bank of a dropped window could still be emitted, or be taken back
@@ -712,7 +741,5 @@ invariant "bank of a dropped window held"
 -- Emitting means a beat is enabled, and a close leaves a message pending,
 -- so these stand for a beat and a close to come.
 liveness "reader can emit" emit.active;
-liveness "chip 0 can close"
-  (message.pending & message.chip = 0) | may_fall_silent[0];
-liveness "chip 1 can close"
-  (message.pending & message.chip = 1) | may_fall_silent[1];
+liveness "chip 0 can close" message[0].pending | may_fall_silent[0];
+liveness "chip 1 can close" message[1].pending | may_fall_silent[1];

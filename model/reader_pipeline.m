@@ -6,16 +6,22 @@
 -- the values before the edge, so each step copies the old state first.
 
 const
-  CHIPS                : 2;
-  SIDES                : 2;
-  BANKS                : CHIPS * SIDES;
-  GROUPS               : 2;
-  BINS                 : 2;
-  SKID_DEPTH           : 2;
+  CHIPS                 : 2;
+  SIDES                 : 2;
+  BANKS                 : CHIPS * SIDES;
+  GROUPS                : 2;
+  BINS                  : 2;
+  SKID_DEPTH            : 2;
 
   -- Chosen rules. Each can be set false to replay its counterexample.
-  KILL_ON_TAKE_BACK    : true;
-  RELEASE_AFTER_CAPTURE: true;
+  -- HANDBACK_WITHOUT_COUNT false restores the OVERRUN rule of release 1.0,
+  -- which counted every take-back of a bank outside the members of the
+  -- running window. COUNT_EACH_WINDOW false counts at most one overrun a
+  -- cycle, as the single overrun_event bit of the RTL does.
+  KILL_ON_TAKE_BACK     : true;
+  RELEASE_AFTER_CAPTURE : true;
+  HANDBACK_WITHOUT_COUNT: true;
+  COUNT_EACH_WINDOW     : true;
 
 type
   chip_t    : 0 .. CHIPS - 1;
@@ -26,6 +32,7 @@ type
   owner_t   : enum { PACKER, READER };
   status_t  : enum { VALID, EMPTY, LOST };
   action_t  : enum { IDLE, CLOSE };
+  take_t    : enum { NO_TAKE_BACK, WAITING, RUNNING, HANDBACK };
 
   -- address register and SRAM output stage
   read_t    : record
@@ -78,11 +85,13 @@ var
   select    : beat_t;
   skid      : array [0 .. SKID_DEPTH - 1] of beat_t;
   skid_count: 0 .. SKID_DEPTH;
+  stop      : boolean;
 
   -- checking only
   epoch     : array [bank_t] of boolean;
   dout      : array [bank_t] of boolean;
   port      : check_t;
+  cut       : array [chip_t] of boolean;
 
 -- ----------------------------------------------------------------------------
 -- Helpers
@@ -122,6 +131,15 @@ begin
       undefine r.expect[c];
     end;
   end;
+end;
+
+-- A bank has a read left until its last read has passed the address
+-- register. Taking it back before then loses data.
+function read_left(c: chip_t; b: bank_t): boolean;
+begin
+  return reads_bank(address, b) |
+    (issue.active & issue.member[c] & !issue.lost[c] &
+     bank(c, issue.side[c]) = b);
 end;
 
 function to_beat(r: read_t): beat_t;
@@ -196,6 +214,13 @@ var
   other      : bank_t;
   any_lost   : boolean;
   in_use     : boolean;
+  take       : array [chip_t] of take_t;
+  dropped    : boolean;
+  cut_before : boolean;
+  cut_now    : boolean;
+  count_wait : boolean;
+  count_run  : boolean;
+  count_hand : array [chip_t] of boolean;
 begin
   action[0] := action0;
   action[1] := action1;
@@ -310,11 +335,18 @@ begin
     address := next;
   end;
 
+  -- stop clears once the window's last read has left the address register
+  if !issue.active & !address.valid then
+    stop := false;
+  end;
+
   -- ------------------------------------------------------------------------
   -- Window start
   -- ------------------------------------------------------------------------
 
-  if !old_issue.active &
+  -- A window starts only when the last read of the window before it leaves
+  -- the address register, so that register never holds two windows.
+  if !old_issue.active & (!old_address.valid | advance) &
      (exists x: bank_t do old_ready[x] end) &
      (timeout |
       forall c: chip_t do
@@ -334,6 +366,7 @@ begin
           issue.member[c] := true;
           issue.side[c] := p;
           issue.expect[c] := epoch[bank(c, p)];
+          cut[c] := false;
         end;
       end;
     end;
@@ -365,6 +398,82 @@ begin
   end;
 
   -- ------------------------------------------------------------------------
+  -- Take-backs and OVERRUN
+  -- ------------------------------------------------------------------------
+
+  -- kind of take-back
+  for c: chip_t do
+    other := bank(c, 1 - write_side[c]);
+    take[c] := NO_TAKE_BACK;
+    if action[c] = CLOSE & old_owner[other] = READER then
+      if ready[other] then
+        take[c] := WAITING;
+      elsif read_left(c, other) then
+        take[c] := RUNNING;
+      else
+        take[c] := HANDBACK;
+      end;
+    end;
+  end;
+
+  -- The reader's rule. A hand-back loses nothing, because the read in
+  -- flight keeps its data. The cut of a running window counts unless stop
+  -- shows that it was counted already.
+  count_wait := exists c: chip_t do take[c] = WAITING end;
+  count_run := !stop & exists c: chip_t do take[c] = RUNNING end;
+  for c: chip_t do
+    count_hand[c] := !HANDBACK_WITHOUT_COUNT & take[c] = HANDBACK;
+  end;
+  if !COUNT_EACH_WINDOW then
+    if count_run then
+      count_wait := false;
+    end;
+    for c: chip_t do
+      if count_run | count_wait then
+        count_hand[c] := false;
+      end;
+    end;
+  end;
+
+  -- Checks, window by window. A waiting window is dropped whole at its
+  -- first take-back, so it is never cut before. A running window was cut
+  -- before if any chip that still reads it has a cut mark.
+  dropped := exists c: chip_t do take[c] = WAITING end;
+  assert !dropped | count_wait "cut or dropped window not counted";
+
+  cut_now := exists c: chip_t do take[c] = RUNNING end;
+  cut_before := exists c: chip_t do take[c] = RUNNING & cut[c] end;
+  assert !(count_run & cut_before) "window counted twice";
+  assert !cut_now | cut_before | count_run "cut or dropped window not counted";
+
+  for c: chip_t do
+    if count_hand[c] then
+      assert !cut[c] "window counted twice";
+      assert false "window counted without a cut or drop";
+    end;
+  end;
+
+  -- marks and stop
+  if cut_now then
+    stop := true;
+    for c: chip_t do
+      if take[c] = NO_TAKE_BACK & read_left(c, bank(c, 1 - write_side[c])) then
+        cut[c] := true;
+      end;
+    end;
+  end;
+
+  -- drop of the waiting window, before the closes add banks of their own
+  if dropped then
+    for x: bank_t do
+      if ready[x] then
+        owner[x] := PACKER;
+        ready[x] := false;
+      end;
+    end;
+  end;
+
+  -- ------------------------------------------------------------------------
   -- Packers
   -- ------------------------------------------------------------------------
 
@@ -378,7 +487,7 @@ begin
         owner[b] := READER;
         ready[b] := true;
         epoch[other] := !epoch[other];
-        if old_owner[other] = READER then
+        if take[c] != NO_TAKE_BACK then
           -- take-back on an overrun
           owner[other] := PACKER;
           ready[other] := false;
@@ -399,10 +508,17 @@ begin
     end;
   end;
 
-  -- SRAM output matters only while a read of its bank is in flight
+  -- SRAM output matters only while a read of its bank is in flight, and a
+  -- cut mark only while the reader holds a started bank
   for x: bank_t do
     if !reads_bank(sram_out, x) then
       undefine dout[x];
+    end;
+  end;
+  for c: chip_t do
+    b := bank(c, 1 - write_side[c]);
+    if owner[b] = PACKER | ready[b] then
+      undefine cut[c];
     end;
   end;
 end;
@@ -460,7 +576,9 @@ begin
     clear_beat(skid[i]);
   end;
   skid_count := 0;
+  stop := false;
   port.open := false;
+  undefine cut;
 end;
 
 -- ----------------------------------------------------------------------------

@@ -15,7 +15,9 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 logs=$root/build/model
 run=$root/model/run.sh
 
-# Model, switch setting, property that its counterexample violates
+# Model, switch setting, property that its counterexample violates. A switch
+# with two counterexamples lists both properties, separated by a semicolon,
+# because the parallel search may find either of them first.
 switches=(
   "handover|TIMEOUT=false|reader can emit"
   "handover|TWO_GROUP_RULE=false|chip not on the window of two successive valid headers"
@@ -24,6 +26,8 @@ switches=(
   "handover|DROP_WAITING_WINDOW=false|bank of a dropped window held"
   "reader_pipeline|KILL_ON_TAKE_BACK=false|data of a taken-back bank captured as valid"
   "reader_pipeline|RELEASE_AFTER_CAPTURE=false|data of a taken-back bank captured as valid"
+  "reader_pipeline|HANDBACK_WITHOUT_COUNT=false|window counted twice;window counted without a cut or drop"
+  "reader_pipeline|COUNT_EACH_WINDOW=false|cut or dropped window not counted"
 )
 
 if [ ! -x "$run" ]; then
@@ -108,8 +112,15 @@ for entry in "${switches[@]}"; do
       [ "$status" -eq 0 ] && status=1
       ;;
     fail)
-      if failures "$log" | grep -qxF "$property"; then
-        printf '%-46s fails: %s\n' "$label" "$property"
+      shown=
+      IFS=';' read -ra accepted <<< "$property"
+      for name in "${accepted[@]}"; do
+        if failures "$log" | grep -qxF "$name"; then
+          shown=$name
+        fi
+      done
+      if [ -n "$shown" ]; then
+        printf '%-46s fails: %s\n' "$label" "$shown"
       else
         printf '%-46s NOT SHOWN: fails on %s\n' "$label" "$(failures "$log" | head -1)"
         [ "$status" -eq 0 ] && status=1
