@@ -17,7 +17,8 @@ requirements, by working concrete cases through it and recomputing its budgets.
 Findings DR-1 to DR-13 come from the first review, R2-1 to R2-6 from a
 second review after those fixes, and R3-1 from a review of the change of the
 read bus to an OR of cleared banks (commit 0670635). M-1 to M-4 are the counterexamples of the
-bank hand-over models (design specification, section 5.9). Every finding is
+bank hand-over models (design specification, section 5.9). E-1 is a fault of
+release 1.0 that release 1.1 fixes. Every finding is
 answered in the interface specification or the design specification, which the
 table cites by section. M-4 is a limitation that the design leaves open under
 an assumption on the front ends.
@@ -146,7 +147,9 @@ The findings and their answers are listed below.
        (no loss) and for one cycle more in window 3 (overrun outcome, OVERRUN
        counted once), and reads OVERRUN around each of these closes.
        tests/probes/run.sh measures the release cycles at the reader's ports
-       in the same run and finds K_OVR = 513. The run also closes windows
+       in the same run. It found K_OVR = 513 in release 1.0 and finds 512 in
+       release 1.1, where a close in the release cycle is a hand-back (E-1).
+       The run also closes windows
        with chips 2 and 3 ten cycles after chips 0 and 1. A window cut by
        such closes passes. A waiting window dropped by take-backs in two
        cycles counts twice in OVERRUN, and when the reader becomes free
@@ -384,9 +387,13 @@ The findings and their answers are listed below.
        and 6.2).
      - The reader_pipeline model fails on "data of a taken-back bank captured
        as valid" with RELEASE_AFTER_CAPTURE=false
-       (tests/cases/model_faults.sh). Run backpressure expects no overrun at
-       exactly the budget and an overrun one cycle over it, which pins the
-       release cycle through K_OVR. Covered by run backpressure.
+       (tests/cases/model_faults.sh). In release 1.0, run backpressure
+       expected no overrun at exactly the budget and an overrun one cycle over
+       it, which pinned the release cycle through K_OVR. In release 1.1 a close
+       in the release cycle is a hand-back (E-1), so the budget pins the cycle
+       of the last read instead, and the release cycle is pinned by the
+       probes' measurement and the planned-close checks of tests/probes/run.sh.
+       Covered by run backpressure and the probes.
    * - M-4
      - A chip that timed out in a window and closes that same window after the
        reader has started another one can have it emitted a second time with
@@ -420,3 +427,38 @@ The findings and their answers are listed below.
        they are not part of it. tests/probes/run.sh faults plants a non-zero
        word in a cleared bank and a second select in one capture cycle, and
        each fails its assertion. Covered by tests/probes/run.sh.
+   * - E-1
+     - Release 1.0 cleared the window's membership when its last vector left
+       the address register, while each chip's bank stayed held until its
+       last read was captured, which under back-pressure can be many cycles
+       later. A close of that chip in this gap counted OVERRUN. A window
+       emitted whole with out_ready low near its end counted an overrun, and
+       a cut window counted a second time when another chip closed in its
+       gap. A close of chip 0 or 1 while beat 503 waited for capture also
+       counted, and set the reader's cut flag, which hid the count of a later
+       cut by chip 2 or 3 in bin 31.
+     - Moderate
+     - Release 1.1, a functional ECO on the layout of release 1.0.
+       bank_reader counts a take-back only while the bank's done state is
+       clear, that is while the chip still has a read of the window to issue.
+       A take-back of a done bank is a hand-back, which counts nothing, marks
+       nothing lost and leaves the cut flag clear (interface specification,
+       sections 4.7 and 5.5). A close in the release cycle of the banks of
+       chips 2 and 3 is now a hand-back, so K_OVR becomes 512.
+     - Run backpressure closes chips at their last read (a cut), in the first
+       and the last cycle of their gap and in the cycle after it, with the
+       last read held in the SRAM output stage by out_ready, once for 100
+       cycles in which the packers write the banks handed back. It does so
+       after windows emitted whole, after cuts at beat 0, at middle beats and
+       at beat 15 of a vector, and for chips 0 and 1 ahead of a cut by chips
+       2 and 3 in bin 31. Two and four chips take back banks of one started
+       window and of one waiting window in one cycle. The reference model
+       counts OVERRUN by the interface specification, section 4.7, and each
+       case compares the counter with it. On release 1.0, 12 cases fail on
+       OVERRUN (make eco-bench-base). With the fix every run passes (make
+       eco-bench). tests/probes/run.sh binds overrun_once into bank_reader
+       (OVERRUN at most once a window) and checks each planned close against
+       the cycle of the chip's last read. Its faults run forces a second
+       count of a cut window, which fails overrun_once (make eco-probes and
+       eco-probe-faults). Covered by run backpressure with the ECO patches
+       and by the probes.

@@ -237,7 +237,7 @@ Code    Name                Meaning
 2'b01   valid, corrected    Sample of a header that needed a correction
 2'b10   no sample           Bin at or past length, missing or disabled lane or
                             chip, chip timed out, or channel not complete
-2'b11   lost                Header dropped, or overrun (4.6)
+2'b11   lost                Header dropped, or bank taken back (4.7)
 ======  ==================  =====================================================
 
 The sample is zero for every status but 00 and 01. A channel is complete in a
@@ -290,21 +290,64 @@ first beat of a window leaves at most 14 cycles after the cycle in which the
 last bit of the window's last frame word (bin 31 of group 7, valid or padding)
 is on link_data of the latest link.
 
-The reader holds the banks of a window until it has read them. If a chip needs a
-bank back for a new window before the reader has read it out (an overrun), the
-chip takes it back. The vector being emitted then completes with status lost and
-zero data in that chip's samples, the rest of the window is dropped, and OVERRUN
-counts once. A chip that closes later and still finds its bank in that vector
-takes it back in the same way, and its samples read as lost from that point. A
-window that has not started when one of its banks is taken back is dropped
-whole and shows nothing at the port. OVERRUN counts each cut or dropped window
-once, whichever chips take banks back and in however many cycles.
+The reader holds the banks of a window until it has read them. A chip that
+needs a bank back for a new window before then takes it back (4.7), and the
+window can be cut or dropped (an overrun).
 
 With all links aligned, let D be the distance in cycles between the
 last frame words of a window and of the next window (at least 895). During the
 emission of a window out_ready may be low for up to D - K_OVR cycles in total
 without an overrun, where K_OVR is given in the design specification, section
 6.2. Skew between the chips shortens this budget by up to 14 cycles.
+
+4.7 Take-back
+-------------
+
+The reader holds a chip's bank from the chip's close until the last read of
+that bank has been captured from the SRAM. With out_ready high the read is
+captured at the end of the cycle after the one in which it is issued, and under
+back-pressure it can wait much longer (design specification, section 6.2). A
+close of the chip that finds its other bank still held takes it back. The beat
+meant below is the one in the reader's address register in the cycle in which
+the close is seen.
+
+A chip's last read of a whole window is beat 7 (chips 0 and 1) or beat 15
+(chips 2 and 3) of bin 31. A window cut in vector v ends with that vector, or
+with vector v - 1 when the cut comes at beat 0 of vector v, and the chip's last
+read is then its last beat of that final vector. A take-back has one of the
+outcomes below.
+
+=================================  ==========================================  ===========
+Bank at the take-back              Outcome at the port                         OVERRUN
+=================================  ==========================================  ===========
+Window not started                 Dropped whole, no beat is emitted           +1
+Window started, and the chip       Cut: the chip's samples read lost (11)      +1, once a
+still has a read of it to issue,   with zero data from that beat to the end    window
+also in the cycle of its last      of the vector, the vector completes, and
+read                               the rest of the window is dropped
+Last read issued and not yet       Hand-back: no beat changes, and the         none
+captured                           window goes on for the other chips
+=================================  ==========================================  ===========
+
+A cut at beat 0 of a vector leaves that vector out, so the window ends on a
+whole vector. A chip that closes after a cut and still has a read in the final
+vector takes its bank back in the same way, and its samples read as lost from
+that beat. Take-backs of one window by two or more chips in the same cycle
+count as one. For a started window they are one cut, and all of those chips
+read as lost from that beat. For a window that has not started they are
+one drop. OVERRUN therefore counts each cut or dropped window once, whichever
+chips take banks back and in however many cycles.
+
+A hand-back counts nothing and marks nothing lost, and the beats already read
+leave with their data and status. This holds after a window emitted whole,
+after the final vector of a cut window has been read, and for chips 0 and 1
+during beats 8 to 15 of the final vector. A close after the capture finds the
+bank free and is an ordinary close. A hand-back does not end the window, so a
+later close of another chip that still has a read of it (chip 2 during beats 8
+to 15 of bin 31, for example) cuts the window and counts once.
+
+LATE does not depend on take-backs. A close of a window that the reader has
+started or emitted counts LATE (4.5), and a hand-back alone never does.
 
 5 Registers
 ===========
@@ -401,8 +444,8 @@ CORR      Header accepted after a correction
 DROP      Header dropped (uncorrectable, field check or window check)
 MISS      Lane released as missing for a packet group
 TIMEOUT   Chip of the wait set timed out for a window
-OVERRUN   Window cut or dropped because a chip took back a bank that the
-          reader still held, once a window
+OVERRUN   Window cut or dropped by a take-back (4.7), once a window. A
+          hand-back is not counted.
 LATE      Bank closed for a window that the reader had started or emitted
 ========  ====================================================================
 

@@ -786,8 +786,9 @@ after the bank was taken, order by first close, and that the block can always
 close and emit again. A second model runs the reader pipeline cycle by cycle
 (ownership read at read issue, address register, macro, capture register,
 select and output registers, a two-entry skid buffer, back-pressure and a
-take-back in any cycle). It checks that taken-back data never leaves as valid
-and that no beat is lost or duplicated without a lost status.
+take-back by either chip or both in any cycle). It checks that taken-back data
+never leaves as valid and that no beat is lost or duplicated without a lost
+status.
 
 The models found the rules below, which the design follows.
 
@@ -810,14 +811,51 @@ after the RTL was written. A take-back of a bank whose window has not started
 drops that window whole, and the reader releases the window's other waiting
 banks in the same step. The model checks that no waiting bank of a dropped
 window remains, so such a window is never started, never taken back a second
-time and never closed again.
+time and never closed again. Both chips can close in one step when both write
+the last samples of a window, so two take-backs of one waiting window, or of
+one window being emitted, are taken together.
+
+The reader model counts OVERRUN. It drops a waiting window at its first
+take-back as in section 5.7, and it classes each take-back by the state of the
+bank in the cycle of the close, as the table below shows.
+
+==============================================  =========  ===================
+Bank in the cycle of the close                  Take-back  OVERRUN
+==============================================  =========  ===================
+Closed, its window not started                  Drop       1 for the window
+Started, a read not past the address register   Cut        1 unless cut before
+Started, every read past the address register   Hand-back  None
+==============================================  =========  ===================
+
+The model checks that no window is counted twice, that a window is counted
+only when it was cut or dropped, and that every cut or dropped window is
+counted, also when both chips take back in one cycle. The hand-back covers the
+cycles between a bank's last read and its release after capture. Counting it,
+as release 1.0 did, counts a window a second time after a cut, or counts a
+window that left whole, and the model fails on that rule.
+
+OVERRUN counts at most one event a cycle (overrun_event). A cut of the window
+being emitted and a drop of the waiting window in the same cycle therefore
+count one overrun for two windows. The reader model counts each window and
+shows this case with COUNT_EACH_WINDOW set false. It needs a chip that closed
+no window while the output was stalled for more than a window.
 
 The models cover one chip pair, two groups of two bins, window numbers of two
-bits and a timeout without a cycle count. They leave out event counters,
-resets, header errors other than a missing window, the interface assumption on
-skew, and the SRAM clock advance. The reader model has one capture register a
-beat and no per-bank capture registers, so the clearing of unselected banks and
-the OR of section 5.2 are checked by the bench's data compare only.
+bits and a timeout without a cycle count. They leave out the TIMEOUT and LATE
+counters, resets, header errors other than a missing window, the interface
+assumption on skew, and the SRAM clock advance. Two closes meet in one step
+only at the last samples of a window, because a close on a header of the next
+window comes a packet earlier. The reader model reads every chip in every beat
+and has no window numbers, so its waiting banks form one window and late closes
+are left out. It does not cover the earlier last read of chips 0 and 1 (beat
+503, section 5.2), so a hand-back by those chips ahead of a cut by chips 2 or 3
+in the same vector is not covered. In the RTL a take-back of a waiting bank in
+the cycle in which its window starts does not hold the start, and the window
+leaves without that chip, whose lanes read 10. The model starts that window
+with the chip and cuts it before its first beat. The reader model has one
+capture register a beat and no per-bank capture registers, so the clearing of
+unselected banks and the OR of section 5.2 are checked by the bench's data
+compare only.
 
 6 Internal timing
 =================
@@ -875,13 +913,17 @@ When out_ready is low in S cycles of the emission while out_valid is high,
 every later read is delayed by S - 1 cycles. The first such cycle moves a beat
 into the two-entry skid buffer and the second fills it. The pipeline stops on
 the registered full state of the buffer, so it stops from the third cycle and
-for one cycle after out_ready rises again. The banks of chips 2 and 3 are then
-free from cycle 520 + S - 1, and the next close must not be seen before that
-cycle, which gives S <= D - 513. No overrun therefore occurs when out_ready is
-low for at most D - K_OVR cycles during the emission, with K_OVR = 513.
+for one cycle after out_ready rises again. The last reads of chips 2 and 3
+then come in cycle 518 + S - 1. A close seen after that cycle finds its bank
+read out and hands it back without an overrun (interface specification,
+section 4.7), so the next close must not be seen before cycle 518 + S, which
+gives S <= D - 512. No overrun therefore occurs when out_ready is low for at
+most D - K_OVR cycles during the emission, with K_OVR = 512. Release 1.0
+counted a close before the bank's release in cycle 520 + S - 1 as an overrun,
+which gave K_OVR = 513.
 
 The backpressure run of the testbench checks K_OVR at the block's ports, where
-D - 513 cycles of out_ready low leave the window whole and D - 512 cycles give
+D - 512 cycles of out_ready low leave the window whole and D - 511 cycles give
 an overrun. Built with the read path probes (tests/probes/run.sh), it also
 measures the cycles of the table at the reader's ports. With D = 895 and
 out_ready low for 382 cycles from the first beat, the last reads come in cycles

@@ -18,6 +18,8 @@ ECO_COMPARE  := --hold scan_en=0 --hold scan_mode=0 --ignore 'O:scan_out*' --ign
 ECO_ENV      := RESULTS_DIR=$(ECO_RESULTS) WORK_DIR=$(ECO_FLOW) DESIGN_JSON=$(ECO_SOURCE)/design.json \
                 DONT_USE_FILE=$(DONT_USE_FILE)
 
+include eco/bench.mk
+
 .PHONY: eco-source eco-synth eco-patch eco-route eco-final eco-check eco-views eco-picture eco-fingerprints \
         eco-signoff eco-report
 
@@ -196,6 +198,9 @@ $(ECO_FINGERPRINTS)/%/summary.txt: $(ECO_RESULTS)/%.odb scripts/fingerprint.py
 # Sign-off and project checks of the ECO
 # ------------------------------------------------------------------------------
 
+# The ECO keeps release 1.0's floorplan, so the floorplan check reads the
+# base's floorplan database beside the ECO's final one.
+
 ECO_FINAL := $(ECO_RESULTS)/6_final.odb
 
 eco-signoff: eco-final eco-views
@@ -203,8 +208,10 @@ eco-signoff: eco-final eco-views
 	tclsh scripts/check_cells.tcl $(ECO_FINAL)
 	tclsh scripts/hold_share.tcl $(ECO_FINAL)
 	for corner in slow fast; do \
-	    CORNER=$$corner tclsh scripts/clock_report.tcl $(ECO_FINAL) $(ECO_RESULTS)/views/rda_ctb_$$corner.spef; done
-	ODB=$(ECO_FINAL) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	    RESULTS_DIR=$(ECO_RESULTS) CORNER=$$corner tclsh scripts/clock_report.tcl $(ECO_FINAL) \
+	        $(ECO_RESULTS)/views/rda_ctb_$$corner.spef; done
+	ODB=$(ECO_FINAL) FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	tests/scan/run.sh $(ECO_FINAL)
 	WORK=$(ECO_WORK)/xcheck DESIGN_JSON=$(ECO_SOURCE)/design.json tests/xcheck/run.sh
 

@@ -116,6 +116,81 @@ module reader_check (
 
 endmodule
 
+// ----------------------------------------------------------------------------
+// OVERRUN once a window
+// ----------------------------------------------------------------------------
+
+// A pulse of overrun_pulse counts the take-backs of the cycle before it. A
+// take-back belongs to the window of the bank that the chip closed before
+// it, either a started window or a waiting one that the take-back drops. No
+// window may be counted twice, and no pulse may come without a take-back.
+
+module overrun_check (
+  input logic        clk,
+  input logic        rst_n,
+  input logic [3:0]  close_valid,
+  input logic [63:0] close_window,
+  input logic [3:0]  takeback,
+  input logic        overrun_event,
+  input logic        overrun_pulse
+);
+
+  import rda_ctb_tb_pkg::*;
+
+  bit          armed = 0;
+  logic [15:0] bank_window [4];
+  bit          counted [logic [15:0]];
+  bit          taken;
+  logic [15:0] taken_window;
+  bit          fresh;
+
+  // Fault case: a take-back of a window that has already been counted
+  // counts again
+  bit fault_on = $test$plusargs("fault=overrun");
+  bit forced   = 0;
+
+  always @(posedge clk) if (!rst_n) armed <= 1;
+
+  always @(negedge clk) begin
+    if (forced) begin
+      release bank_reader.overrun_event;
+      forced = 0;
+    end
+
+    if (!armed || !rst_n) begin
+      counted.delete();
+      taken = 0;
+    end else begin
+      if (overrun_pulse) begin
+        fresh = taken && !counted.exists(taken_window);
+        overrun_once: assert (fresh)
+          else $error("OVERRUN counted %s", taken ? $sformatf("a second time for window %h", taken_window)
+                                                  : "without a take-back");
+        if (taken) counted[taken_window] = 1;
+      end
+
+      taken = 0;
+      for (int chip = 0; chip < 4; chip++)
+        if (takeback[chip] && !taken) begin
+          taken        = 1;
+          taken_window = bank_window[chip];
+        end
+
+      if (fault_on && !fault_planted && taken && counted.exists(taken_window) && !overrun_event) begin
+        fault_planted = 1;
+        forced        = 1;
+        $display("fault: overrun_event forced high for window %h in cycle %0d", taken_window,
+                 rda_ctb_tb.cycle);
+        force bank_reader.overrun_event = 1'b1;
+      end
+
+      for (int chip = 0; chip < 4; chip++)
+        if (close_valid[chip]) bank_window[chip] = close_window[16 * chip +: 16];
+    end
+  end
+
+endmodule
+
 bind sram_bank capture_check capture_check (
   .clk            (clk),
   .rst_n          (rst_n),
@@ -132,4 +207,14 @@ bind bank_reader reader_check reader_check (
   .read_address (read_address),
   .bank_capture (bank_capture),
   .bank_select  (bank_select)
+);
+
+bind bank_reader overrun_check overrun_check (
+  .clk           (clk),
+  .rst_n         (rst_n),
+  .close_valid   (close_valid),
+  .close_window  (close_window),
+  .takeback      (takeback),
+  .overrun_event (overrun_event),
+  .overrun_pulse (overrun_pulse)
 );

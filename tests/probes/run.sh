@@ -8,21 +8,24 @@
 # Builds the bench of design.json with tests/probes/bank_probes.sv bound into
 # sram_bank and bank_reader. Without an argument every run of design.json is
 # simulated, and the script exits 1 when an assertion or a probe measurement
-# fails. With "faults" the workload run is repeated with each planted fault,
-# and the script exits 1 unless each fails on its own assertion. It exits 2
-# when it cannot run. WORK moves the build folder, JOBS sets the compile jobs.
+# fails. With "faults" the run given for each planted fault is repeated with
+# it, and the script exits 1 unless each fails on its own assertion. It exits
+# 2 when it cannot run. DESIGN_JSON names another design file, such as that
+# of a patched copy, WORK moves the build folder, JOBS sets the compile jobs.
 
 set -uo pipefail
 
 cd "$(dirname "$0")/../.."
+design=${DESIGN_JSON:-design.json}
 work=${WORK:-build/tb/probes}
 jobs=${JOBS:-4}
 sram=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-# Fault plusarg, assertion that must fail
+# Fault plusarg, assertion that must fail, run that meets the fault
 faults=(
-  "capture|cleared_bank_zero"
-  "select|one_low_bank"
+  "capture|cleared_bank_zero|workload"
+  "select|one_low_bank|workload"
+  "overrun|overrun_once|backpressure"
 )
 
 fail() {
@@ -42,10 +45,10 @@ for model in "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core
              tests/scan/cells_by_hand.v; do
   [ -f "$model" ] || fail "$model missing"
 done
-[ -f design.json ] || fail "design.json missing"
+[ -f "$design" ] || fail "$design missing"
 
 read_design() {
-  python3 -c "import json; d = json.load(open('design.json')); $1" || fail "design.json: $1"
+  python3 -c "import json; d = json.load(open('$design')); $1" || fail "$design: $1"
 }
 rtl=$(read_design 'print(" ".join(d["files"]))')
 bench_files=$(read_design 'print(" ".join(d["bench"]["files"]))')
@@ -53,7 +56,7 @@ bench_top=$(read_design 'print(d["bench"]["top"])')
 includes=$(read_design 'print(" ".join("-I" + f for f in d["bench"]["inc"] + d["inc"]))')
 period=$(read_design 'print(d["clocks"][0]["period_ns"])')
 mapfile -t runs < <(read_design 'print("\n".join(d["bench"]["plusargs"]))')
-[ -n "$rtl" ] && [ -n "$bench_files" ] && [ ${#runs[@]} -gt 0 ] || fail "design.json lists no RTL or runs"
+[ -n "$rtl" ] && [ -n "$bench_files" ] && [ ${#runs[@]} -gt 0 ] || fail "$design lists no RTL or runs"
 
 if [ $# -gt 0 ] && [ "$1" != faults ]; then
   fail "unknown argument $1"
@@ -90,17 +93,17 @@ status=0
 
 if [ $# -gt 0 ]; then
   for entry in "${faults[@]}"; do
-    IFS='|' read -r fault assertion <<< "$entry"
+    IFS='|' read -r fault assertion run <<< "$entry"
     log=$work/fault_$fault.log
-    simulate "+test=workload +fault=$fault" "$log"
-    label="workload +fault=$fault"
+    simulate "+test=$run +fault=$fault" "$log"
+    label="$run +fault=$fault"
     if ! grep -q '^fault:' "$log"; then
-      printf '%-24s NOT SHOWN: the fault was never planted\n' "$label"
+      printf '%-28s NOT SHOWN: the fault was never planted\n' "$label"
       status=1
     elif grep -q "Assertion failed in .*\.$assertion:" "$log"; then
-      printf '%-24s fails: %s\n' "$label" "$(grep -m1 'Assertion failed' "$log" | sed 's/^\[[0-9]*\] //')"
+      printf '%-28s fails: %s\n' "$label" "$(grep -m1 'Assertion failed' "$log" | sed 's/^\[[0-9]*\] //')"
     else
-      printf '%-24s NOT SHOWN: %s\n' "$label" "$(grep -m1 -E 'Assertion failed|BENCH' "$log")"
+      printf '%-28s NOT SHOWN: %s\n' "$label" "$(grep -m1 -E 'Assertion failed|BENCH' "$log")"
       status=1
     fi
   done
