@@ -927,8 +927,8 @@ D - 512 cycles of out_ready low leave the window whole and D - 511 cycles give
 an overrun. Built with the read path probes (tests/probes/run.sh), it also
 measures the cycles of the table at the reader's ports. With D = 895 and
 out_ready low for 382 cycles from the first beat, the last reads come in cycles
-891 and 899, and the next closes are seen in cycle 901, the first cycle in
-which the banks of chips 2 and 3 are free.
+891 and 899, and the next closes are seen in cycle 901, two cycles after the
+last read of chips 2 and 3, from which the probes derive K_OVR = 512.
 
 At an overrun the vector in progress is the one whose beat is in the reader's
 address register in the cycle in which the close is seen. From that beat on,
