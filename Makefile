@@ -100,7 +100,8 @@ signoff: final views
 	tests/xcheck/run.sh
 	$(MAKE) --no-print-directory eco-signoff
 
-runs-picture: $(BUILD)/$(TOP)/reports/6_final.png
+# The routed layout of the current release, 1.1
+runs-picture: $(ECO_RESULTS)/reports/6_final.png
 	convert $< -resize 800x -colors 32 PNG8:runs/rda_ctb_layout.png
 
 # Global-route load at the channel mouths, from the global-route database

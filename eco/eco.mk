@@ -27,7 +27,8 @@ eco-source:  $(ECO_SOURCE)/design.json
 eco-synth:   $(ECO_RESULTS)/1_synth.v
 eco-patch:   $(ECO_FLOW)/patch.json
 eco-route:   $(ECO_RESULTS)/5_2_eco.odb
-eco-final:   $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/reports/eco_check.txt
+eco-final:   $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/reports/eco_check.txt \
+             $(ECO_RESULTS)/reports/6_final.png
 eco-picture: $(ECO_RESULTS)/reports/6_final.png
 
 define eco_run

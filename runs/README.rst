@@ -28,6 +28,7 @@ D7     ECO         +0.496    0         +0.040    0         \-     853,684     re
 D8     ECO         +0.496    0         +0.040    0         \-     853,684     reproducibility.rst
 R7     sign-off    +0.496    0         +0.040    0         0      853,684     reproducibility.rst
 R8     sign-off    +0.496    0         +0.040    0         0      853,684     reproducibility.rst
+E1     ECO 1.1     +0.440    0         +0.039    0         0      853,797     eco.rst
 =====  ==========  ========  ========  ========  ========  =====  ==========  ===========================
 
 Hold is not judged before the clock tree, because the clocks are still ideal.
@@ -66,6 +67,17 @@ run, is ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of 3c25347
 with an empty build folder, run once and not resumed: SIGNOFF PASS with the
 release bars, and every check of the project passes. R7 and R8 built the same
 databases as D7 and D8.
+
+E1 is the functional ECO of release 1.1 (runs/eco.rst) on the build folder
+of this checkout, whose release 1.0 databases are a copy of R8's, built by
+``make eco-final eco-views`` and judged by ``signoff run
+signoff/rda_ctb_eco.toml``. Its overflow is that of the incremental global
+route of the 49 nets that it routed again. A first sign-off of E1 ran the
+bench of release 1.0 and failed the bench, coverage, mutants and gate-level
+runs on the K_OVR case of run backpressure, which the fix changes (design
+specification, section 6.2), and [frozen] on the six removed gates. With the
+bench of eco/tests.patch and the removed gates listed, the sign-off was run
+with ``--record`` and wrote runs/signoff.csv's rows for rda_ctb_eco.
 
 The picture rda_ctb_layout.png is generated from the final database of R8 by
 ``make runs-picture`` (scripts/layout_picture.py, then a resize).
