@@ -1,5 +1,5 @@
 ===================
-rda_ctb release 1.0
+rda_ctb release 1.1
 ===================
 
 1 Design
@@ -15,9 +15,11 @@ error counters. The block is one flat hardened level in IHP SG13G2 at 140 MHz,
 built from the approved cell list, with eight SRAM macros and an L-shaped
 outline.
 
-Release 1.0 hands the block to the concentrator top. It holds the sources
-from which every view is rebuilt, the committed copies of the views that the
-top reads, and the documents.
+Release 1.1 corrects the OVERRUN count of release 1.0 by a functional ECO on
+release 1.0's layout. Outline, pins, clock tree and every cell of 1.0 stay
+where they were, and the abstract and pin table are unchanged. The release
+holds the sources of both, from which every view is rebuilt, the committed
+copies of the views that the top reads, and the documents.
 
 2 Contents
 ==========
@@ -29,12 +31,17 @@ tools and the PDK.
 ==================  ===============  ==================================================
 Part                Folder           Contents
 ==================  ===============  ==================================================
-RTL                 rtl/             14 SystemVerilog modules, one a file, with the
-                                     SRAMs, clock gates and reset synchronisers behind
-                                     wrappers. The top sets DESKEW_DEPTH to 9.
-Testbench           tb/              Self-checking top-level testbench with its
-                                     reference model and the 12 runs of the sign-off
-                                     bench
+RTL                 rtl/             14 SystemVerilog modules of release 1.0, one a
+                                     file, with the SRAMs, clock gates and reset
+                                     synchronisers behind wrappers. The top sets
+                                     DESKEW_DEPTH to 9.
+Testbench           tb/              Self-checking top-level testbench of release 1.0
+                                     with its reference model and the 12 runs of the
+                                     sign-off bench
+ECO                 eco/             The 1.1 patches of the RTL (fix.patch) and of the
+                                     bench (tests.patch), the register compare and
+                                     logic patch, the ECO stage on the routed
+                                     database and its make rules
 Hand-over models    model/           Two Rumur models of the bank hand-over, run by
                                      ``make model``
 Constraints         constraints/     One SDC for each mode (func, shift, capture) and
@@ -48,11 +55,12 @@ Checks              scripts/,        The project's own checks (cell list, floorp
                     tests/           and scan targets, clock tree, hold buffers,
                                      abstract, hand-off SDC, scan shift simulation,
                                      four-state check) and their bad-input cases
-Sign-off setup      signoff/         Configuration of the ``signoff`` command, the
-                                     limits of the specification and the list of
-                                     misses that stand
-Views               views/           LEF abstract, Liberty timing models at the slow,
-                                     typical and fast corners, and the pin table
+Sign-off setup      signoff/         Configurations of the ``signoff`` command for
+                                     rda_ctb and rda_ctb_eco, the limits of the
+                                     specification and the list of misses that stand
+Views               views/,          LEF abstract, Liberty timing models at the slow,
+                    views/eco/       typical and fast corners, and the pin table, of
+                                     release 1.0 (views/) and 1.1 (views/eco/)
 Documents           doc/, runs/      Design specification, interface specification,
                                      design review, integration notes, this note,
                                      the run table and the run records
@@ -68,41 +76,78 @@ integration notes, section 2, list every view and how the top uses it.
 3 Rebuilding
 ============
 
-The release commit is 3c25347. It is rebuilt and signed off from a clean
-checkout of that commit, with an empty build folder, by one command::
+The release commit of 1.1 is 007b0b1. It is rebuilt and signed off from a
+clean checkout of that commit, with an empty build folder, by one command::
 
   make signoff SIGNOFF_FLAGS=--release
 
-This runs the whole flow from synthesis to GDS into build/rda_ctb, writes the
-hand-off views into build/rda_ctb/views, runs the ``signoff`` command on the
-result and then runs the project's own checks on the final database. The
-build needs the following, as the README lists them:
+This runs the flow of release 1.0 from synthesis to GDS into build/rda_ctb,
+writes its views, runs the ``signoff`` command on it (signoff/rda_ctb.toml)
+and the project's own checks, and then builds and signs off the ECO in
+build/rda_ctb_eco: the patched copy of the sources, its synthesis, the
+register compare and logic patch, the ECO stage on release 1.0's final
+database, the final stage, GDS, proof and views, ``signoff run
+signoff/rda_ctb_eco.toml`` and the project's checks on the ECO's database.
+The build needs the following, as the README lists them:
 
 * The ``signoff`` command of the build machine.
 * Yosys, OpenROAD, KLayout, Verilator, Icarus Verilog, Tcl and ImageMagick.
 * The IHP SG13G2 PDK, found through ``$PDK_ROOT``.
 
 The approved cell list is derived from the installed library during the
-build. Builds D7, D8, R7 and R8 of the same flow gave the same databases at
-every stage and the same views (runs/reproducibility.rst), so the committed
-views match a rebuild with the same tools and kit. The flow runs at
-8 threads unless FLOW_THREADS says otherwise. A build at another thread
-count or on another machine was not compared. ``make views-copy`` copies the rebuilt abstract, timing models and pin
-table into views/ when they are to be committed again.
+build. The flow runs at 8 threads unless FLOW_THREADS says otherwise. A build
+at another thread count or on another machine was not compared.
+``make views-copy`` and ``make eco-views-copy`` copy the rebuilt abstract,
+timing models and pin table into views/ and views/eco/ when they are to be
+committed again.
 
-The block is signed off when one such run gives SIGNOFF PASS and every check
-of the project passes. Until then each miss stands in signoff/pending with its
-figure and cause.
+Release 1.0 is rebuilt from its own commit, 3c25347, with the same command
+on a clean checkout of that commit. Its rtl/, tb/ and flow scripts are those
+of release 1.1 unchanged, and build/rda_ctb of release 1.1 gives the same
+databases at every stage (runs/reproducibility.rst).
 
 4 Sign-off
 ==========
 
-The release run is run R8 of the run table (runs/), the command above on a
-clean checkout of commit 3c25347 with an empty build folder, run once and not
-resumed. It ended in SIGNOFF PASS with the release bars (31 checks, the
-record included), and the project's own checks of ``make signoff``
-passed: the cell list, the hold buffer share (0.27%), the clock report at the
-slow and fast corners (core_clk skew 0.578 ns and latest insertion 3.395 ns
-at the slow corner), the floorplan and scan targets, the scan shift
-simulation and the four-state check. signoff/pending holds no row. The README lists the points that stay
-open.
+The release run is run R9 of the run table (runs/), the command above on a
+clean checkout of commit 007b0b1 with an empty build folder, run once and not
+resumed. It took 140 min. Release 1.0's part ended in SIGNOFF PASS for
+rda_ctb with the release bars (31 checks, the record of R7 included), and the
+project's checks passed on its final database. The ECO's part ended in
+SIGNOFF PASS for rda_ctb_eco with the release bars (32 checks, [frozen] and
+the record of E1 included), and the project's checks passed on the ECO's
+final database: the cell list, the hold buffer share (0.27%), the clock
+report at the slow and fast corners (core_clk skew 0.578 ns and latest
+insertion 3.395 ns at the slow corner), the floorplan and scan targets, the
+scan shift simulation and the four-state check of the patched RTL. The ECO's
+netlist was proved equal to the patched RTL's netlist at all 25,014 end
+points by ABC's cec before the sign-off's own equivalence check.
+signoff/pending holds no row. The README lists the points that stay open.
+
+5 Changes since release 1.0
+===========================
+
+Release 1.1 changes one rule of the bank reader. A close that finds its bank
+read out but not yet released (a hand-back) no longer counts OVERRUN and no
+longer marks the window cut (interface specification, section 4.7, design
+review E-1). The changes are listed below.
+
+==================================  ============================================
+Part                                Change
+==================================  ============================================
+RTL                                 eco/fix.patch, bank_reader only: the
+                                    OVERRUN event and the cut flag ``stop``
+                                    take a take-back into account only while
+                                    the bank's done state is clear
+Bench                               eco/tests.patch: 23 take-back cases in run
+                                    backpressure, OVERRUN counted by the
+                                    reference model, K_OVR 512
+Specification                       Interface 4.7 and 5.5, design 5.9 and 6.2
+                                    (K_OVR 513 to 512)
+Layout                              21 gates added, 6 gates and 2 antenna
+                                    diodes removed, 74 nets routed again, no
+                                    other cell moved or resized
+Views                               New GDS, netlists, parasitics and timing
+                                    models; LEF, pin table and hand-off SDCs
+                                    equal to release 1.0's
+==================================  ============================================

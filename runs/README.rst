@@ -29,6 +29,8 @@ D8     ECO         +0.496    0         +0.040    0         \-     853,684     re
 R7     sign-off    +0.496    0         +0.040    0         0      853,684     reproducibility.rst
 R8     sign-off    +0.496    0         +0.040    0         0      853,684     reproducibility.rst
 E1     ECO 1.1     +0.440    0         +0.039    0         0      853,797     eco.rst
+D9     ECO 1.1     +0.760    0         +0.032    0         \-     853,797     reproducibility.rst
+R9     sign-off    +0.440    0         +0.039    0         0      853,797     eco.rst
 =====  ==========  ========  ========  ========  ========  =====  ==========  ===========================
 
 Hold is not judged before the clock tree, because the clocks are still ideal.
@@ -79,10 +81,23 @@ specification, section 6.2), and [frozen] on the six removed gates. With the
 bench of eco/tests.patch and the removed gates listed, the sign-off was run
 with ``--record`` and wrote runs/signoff.csv's rows for rda_ctb_eco.
 
-The picture rda_ctb_layout.png is generated from the final database of R8 by
-``make runs-picture`` (scripts/layout_picture.py, then a resize).
-runs/signoff.csv holds the main figures of R7, written by its ``--record``
-run, which R8's release bars compared within 2%.
+D9 and R9 are two builds of commit 007b0b1, which holds E1's record, each
+on a clean clone with an empty build folder, run side by side and not
+resumed. D9 is ``make final views fingerprints eco-final eco-views
+eco-fingerprints``, and its figures are those of the flow's own final report
+of the ECO. R9, the release run of 1.1, is ``make signoff
+SIGNOFF_FLAGS=--release``. It rebuilt release 1.0 and signed it off (SIGNOFF
+PASS rda_ctb, 31 checks, the record of R7 included), ran the project's
+checks on it, built the ECO and signed it off (SIGNOFF PASS rda_ctb_eco, 31
+checks, [frozen] and E1's record included), and ran the project's checks on
+the ECO's database. Both builds gave the databases of R8 for release 1.0 and
+of E1 for the ECO, equal in bytes (reproducibility.rst, section 5).
+
+The picture rda_ctb_layout.png is generated from the ECO's final database of
+R9 by ``make runs-picture`` (scripts/layout_picture.py, then a resize).
+runs/signoff.csv holds the main figures of R7 for rda_ctb and of E1 for
+rda_ctb_eco, written by their ``--record`` runs, which R8's and R9's release
+bars compared within 2%.
 
 The wall time of each stage of R8 is given below, from its
 logs/stage_times.txt, on this machine's 15 cores with the flow at 8 threads.
@@ -106,3 +121,20 @@ Flow, synthesis to views    55 min
 Sign-off (signoff run)      19 min
 Project checks              2 min
 ==========================  ==========
+
+The wall time of each stage of R9 after release 1.0's flow, sign-off and
+checks is given below, from build/rda_ctb_eco/logs/stage_times.txt and the
+make log. D9 shared the machine with R9 until D9's end.
+
+============================  ==========
+Stage of the ECO (R9)         Wall time
+============================  ==========
+Synthesis of the patched RTL  53 s
+Register compare and patch    8 s
+ECO stage                     315 s
+Final, GDS, proof, picture    134 s
+Views                         123 s
+ECO sign-off                  25 min
+Project checks                2 min
+R9 in all                     140 min
+============================  ==========

@@ -1,6 +1,6 @@
-================================
-Repeatable build (D7, D8, R7)
-================================
+=========================================
+Repeatable build (D7, D8, R7, R8, D9, R9)
+=========================================
 
 1 Cause
 =======
@@ -168,8 +168,36 @@ R8's sign-off figures equal R7's but for the bench's simulation time, and its
 views equal D7's. The ECO stage took 1,580 s in R8 and 1,562 s in R7, against
 1,030 s in R6, as the machine was shared with other runs.
 
-5 Not done
-==========
+5 Release 1.1
+=============
+
+R9 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit
+007b0b1, and D9 is ``make final views fingerprints eco-final eco-views
+eco-fingerprints`` on a second clean clone of that commit, each with an empty
+build folder, run side by side at 8 threads. Both rebuilt release 1.0 first.
+Every database of release 1.0 in R9 and D9, synthesis to final, is equal in
+bytes to R8's, and D9's fingerprints equal the table of section 3, so the
+base of the ECO is release 1.0's layout.
+
+The ECO's results of D9, R9 and E1 (runs/eco.rst) compare as below: the first
+16 hex digits of the netlist's and the patch's SHA-256, and of the
+fingerprint summary of each database.
+
+==================  ================  ======================
+Stage               D9                R9 and E1
+==================  ================  ======================
+1_synth (netlist)   fa8f567a69d6b93b  equal
+patch.json          2a96a5bc56eb885c  equal
+5_2_eco             e118e334bb09fc85  equal, databases equal
+6_final             e118e334bb09fc85  equal, databases equal
+==================  ================  ======================
+
+The ECO's databases of D9, R9 and E1 are also equal in bytes, and so are
+their patch files. D9's ECO stage took 383 s and its final stage 107 s,
+beside R9.
+
+6 Not done
+===========
 
 No build at another thread count or on another machine was compared. The
 fingerprint leaves out what the database does not hold, such as timing
