@@ -137,10 +137,8 @@ function automatic void accept_beat(longint now);
     status   = out_status[2 * sample +: 2];
     data     = out_data[10 * sample +: 10];
 
-    // Taken back by an overrun
-    if (exp_overrun[slot] && beat_index >= exp_chip_cut[slot][chip] &&
-        chip_taken_back(chip, exp_chip_cut[slot][chip]))
-      expected = {ST_LOST, 10'd0};
+    // Taken back by a cut
+    if (beat_index >= exp_chip_cut[slot][chip]) expected = {ST_LOST, 10'd0};
 
     if (status !== expected[11:10] || data !== expected[9:0])
       bench_error($sformatf("window %h bin %0d chip %0d channel %0d: status %b data %h, expected %b %h",

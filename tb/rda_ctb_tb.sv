@@ -151,10 +151,33 @@ module rda_ctb_tb;
   int          stall_cycles;
   int          stall_done;
   bit          stall_armed;
+  int          stall_from;
+  bit          stall_started;
+
+  // Stalls queued by a run, each taken up when the one before has ended:
+  // out_ready falls when beat stall_from of the window is on the port and
+  // stays low for the given number of cycles. A stall armed directly has
+  // stall_from -1 and holds out_ready low from the moment it is armed.
+  logic [15:0] queued_window [$];
+  int          queued_from   [$];
+  int          queued_cycles [$];
 
   function automatic bit next_ready();
     bit ready;
 
+    if (!stall_armed && queued_window.size() > 0) begin
+      stall_window  = queued_window.pop_front();
+      stall_from    = queued_from.pop_front();
+      stall_cycles  = queued_cycles.pop_front();
+      stall_done    = 0;
+      stall_started = 0;
+      stall_armed   = 1;
+    end
+    if (stall_armed && !stall_started)
+      stall_started = stall_from < 0 ||
+                      (out_valid === 1'b1 && out_window == stall_window && ring_count != 0 &&
+                       exp_window[ring_head] == stall_window && beat_index >= stall_from);
+    if (stall_armed && !stall_started) return 1'b1;
     if (stall_armed) begin
       ready = stall_done >= stall_cycles;
       if (ready) stall_armed = 0;
@@ -195,6 +218,9 @@ module rda_ctb_tb;
     model_reset();
     checker_reset();
     stall_armed = 0;
+    queued_window.delete();
+    queued_from.delete();
+    queued_cycles.delete();
     repeat (length) @(negedge core_clk);
     core_rst_n = 1'b1;
   endtask
@@ -262,6 +288,8 @@ module rda_ctb_tb;
     ready_low_percent = 0;
     stall_armed       = 0;
     stall_done        = 0;
+    stall_from        = -1;
+    stall_started     = 0;
     axi_prev_bvalid   = 0;
     axi_prev_rvalid   = 0;
     response_wait     = -1;

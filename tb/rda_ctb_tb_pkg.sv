@@ -16,7 +16,7 @@ package rda_ctb_tb_pkg;
   localparam int         CHIP_TIMEOUT  = 64;
   localparam int         LATENCY_MAX   = 14;
   localparam int         WINDOW_BEATS  = 512;
-  localparam int         K_OVR         = 513;
+  localparam int         K_OVR         = 512;
   localparam int         PACKET_WORDS  = 37;
   localparam logic [5:0] MARKER        = 6'b110001;
   localparam logic [9:0] SYNC_DEFAULT  = 10'b0011111010;

@@ -137,12 +137,17 @@ int          exp_length     [RING];
 int          ring_head;
 int          ring_count;
 
-// Overruns planned by a run: the window, the beat in the reader's address
-// register when the take-back is seen, and the chips that take back. A
-// window may have several, one for each cycle with take-backs.
+// Take-backs planned by a run: the window of the bank, the beat in the
+// reader's address register when the close is seen, and the chips that
+// close. A window may have several, one for each cycle with take-backs.
+// After the final vector of a window the beat is the one that would follow
+// it, and WINDOW_BEATS after a whole window.
 logic [15:0] overrun_window [$];
 int          overrun_beat   [$];
 logic [3:0]  overrun_chips  [$];
+
+// Whether the model counted OVERRUN for a window, by window number
+bit          overrun_counted [logic [15:0]];
 
 // ----------------------------------------------------------------------------
 // Reset
@@ -194,6 +199,7 @@ function automatic void model_reset();
   overrun_window.delete();
   overrun_beat.delete();
   overrun_chips.delete();
+  overrun_counted.delete();
   ring_head  = 0;
   ring_count = 0;
 endfunction
@@ -688,17 +694,12 @@ function automatic void reader_decide(longint now, bit by_timeout);
   /*verilator unroll_disable*/
   for (int chip = 0; chip < CHIPS; chip++) exp_chip_cut[slot][chip] = WINDOW_BEATS + 1;
 
-  // The first take-back ends the window after the vector in progress
-  foreach (overrun_window[index])
-    if (overrun_window[index] == pend_window) begin
-      exp_overrun[slot] = 1;
-      if (overrun_beat[index] < exp_cut_beat[slot]) exp_cut_beat[slot] = overrun_beat[index];
-      /*verilator unroll_disable*/
-      for (int chip = 0; chip < CHIPS; chip++)
-        if (overrun_chips[index][chip] && overrun_beat[index] < exp_chip_cut[slot][chip])
-          exp_chip_cut[slot][chip] = overrun_beat[index];
-    end
-  if (exp_overrun[slot]) exp_length[slot] = overrun_length(exp_cut_beat[slot]);
+  resolve_takebacks(slot, pend_window);
+  overrun_counted[pend_window] = exp_overrun[slot];
+  if (exp_overrun[slot]) begin
+    exp_length[slot] = overrun_length(exp_cut_beat[slot]);
+    count_event(C_OVERRUN, now, 1);
+  end
 
   // A window taken back before its first beat shows nothing at the port
   if (exp_length[slot] == 0) begin
@@ -716,15 +717,62 @@ endfunction
 
 function automatic void plan_overrun(logic [15:0] window, int beat, logic [3:0] chips = 4'hf);
   overrun_window.push_back(window);
-  overrun_beat.push_back(beat);
+  overrun_beat.push_back((beat < WINDOW_BEATS) ? beat : WINDOW_BEATS);
   overrun_chips.push_back(chips);
 endfunction
 
-// A chip still holds its bank at the take-back if the last read of it
-// (beat 503 for chips 0 and 1, beat 511 for chips 2 and 3) has not yet
-// left the SRAM output stage.
-function automatic bit chip_taken_back(int chip, int beat);
-  return beat <= ((chip < 2) ? WINDOW_BEATS - 8 : WINDOW_BEATS);
+// Last beat that reads a chip in a window first cut at the given beat, or
+// in a whole window when that beat is past the end. A cut at beat 0 of a
+// vector leaves the vector before it as the last one.
+function automatic int last_read(int chip, int cut_beat);
+  int vector;
+
+  if (cut_beat >= WINDOW_BEATS)  vector = WINDOW_BEATS / 16 - 1;
+  else if (cut_beat % 16 == 0)   vector = cut_beat / 16 - 1;
+  else                           vector = cut_beat / 16;
+  return 16 * vector + ((chip < 2) ? 7 : 15);
+endfunction
+
+// Take-backs of one window in order of their beats. A chip that still has
+// a read of the window to issue cuts it, and one whose last read has been
+// issued hands its bank back, which changes nothing at the port. Closes
+// with the same beat in the address register judge the window as it was
+// before that beat, so take-backs in one cycle cut it together. A stall can
+// hold that beat across closes in several cycles, and a chip that this
+// counts as cut instead of handed back has no sample left in the vector, so
+// the port shows the same. The window counts in OVERRUN once if any
+// take-back cut it.
+function automatic void resolve_takebacks(int slot, logic [15:0] window);
+  int first_cut;
+  int beat_done;
+
+  first_cut = WINDOW_BEATS + 1;
+  beat_done = -1;
+  while (1) begin
+    int beat;
+    int cut_before;
+
+    beat = WINDOW_BEATS + 1;
+    foreach (overrun_window[index])
+      if (overrun_window[index] == window && overrun_beat[index] > beat_done &&
+          overrun_beat[index] < beat)
+        beat = overrun_beat[index];
+    if (beat > WINDOW_BEATS) break;
+
+    cut_before = first_cut;
+    foreach (overrun_window[index]) begin
+      if (overrun_window[index] != window || overrun_beat[index] != beat) continue;
+      /*verilator unroll_disable*/
+      for (int chip = 0; chip < CHIPS; chip++) begin
+        if (!overrun_chips[index][chip] || beat > last_read(chip, cut_before)) continue;
+        exp_overrun[slot] = 1;
+        if (beat < first_cut) first_cut = beat;
+        if (beat < exp_chip_cut[slot][chip]) exp_chip_cut[slot][chip] = beat;
+      end
+    end
+    beat_done = beat;
+  end
+  exp_cut_beat[slot] = first_cut;
 endfunction
 
 // Beats that a window cut at the given beat still emits. The vector in
