@@ -30,7 +30,6 @@ cells: $(CELL_LIST)
 
 include flow/flow.mk
 include flow/views.mk
-include eco/eco.mk
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -98,10 +97,51 @@ signoff: final views
 	ODB=$(FINAL) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	tests/scan/run.sh $(FINAL)
 	tests/xcheck/run.sh
-	$(MAKE) --no-print-directory eco-signoff
 
-# The routed layout of the current release, 1.1
-runs-picture: $(ECO_RESULTS)/reports/6_final.png
+# ------------------------------------------------------------------------------
+# Timing model arcs against release 1.1
+# ------------------------------------------------------------------------------
+
+# Release 1.1's models are read from its commit, so the checkout needs its
+# history. arcs-faults shows the compare failing on a model that lost an arc.
+ARCS_BASE    := 007b0b1
+ARCS_DIR     := $(BUILD)/arcs
+ARCS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+.PHONY: arcs arcs-faults
+
+$(ARCS_DIR)/base_%.lib:
+	@mkdir -p $(@D)
+	git show $(ARCS_BASE):views/eco/$(TOP)_$*.lib > $@.new
+	mv $@.new $@
+
+arcs: views $(foreach corner,$(ARCS_CORNERS),$(ARCS_DIR)/base_$(corner).lib)
+	for corner in $(ARCS_CORNERS); do \
+	    echo "$$corner"; \
+	    python3 scripts/liberty_arcs.py $(ARCS_DIR)/base_$$corner.lib $(BUILD)/$(TOP)/views/$(TOP)_$$corner.lib || exit 1; \
+	done | tee $(ARCS_DIR)/liberty_arcs.txt
+
+arcs-faults: $(ARCS_DIR)/base_slow_1p08V_125C.lib
+	python3 tests/cases/liberty_arc_removed.py $< $(ARCS_DIR)/arc_removed.lib
+	if python3 scripts/liberty_arcs.py $< $(ARCS_DIR)/arc_removed.lib; then \
+	    echo "arcs-faults: the arc compare missed a removed arc"; exit 1; fi
+	@echo "arcs-faults: the removed arc fails the compare"
+
+# ------------------------------------------------------------------------------
+# Power estimate before routing
+# ------------------------------------------------------------------------------
+
+# The workload's power at the typical corner on a stage's database, with the
+# placement estimate of the wires: make power-estimate STAGE=4_cts
+STAGE ?= 4_cts
+
+.PHONY: power-estimate
+
+power-estimate: $(BUILD)/$(TOP)/$(STAGE).odb
+	scripts/power_estimate.sh --out $(BUILD)/power/$(STAGE) $<
+
+# The routed layout
+runs-picture: $(BUILD)/$(TOP)/reports/6_final.png
 	convert $< -resize 800x -colors 32 PNG8:runs/rda_ctb_layout.png
 
 # Global-route load at the channel mouths, from the global-route database

@@ -125,6 +125,18 @@ flip-flops are clocked during shift. The gate enables are timed as register
 inputs, and their short paths are among the fast-corner hold repairs of
 section 8.5.
 
+Release 1.2 adds two gates to each aligner, both fed from the core clock, since
+the tree builder takes one gate on a branch and no gate behind another. The
+search gate clocks the ten SYNC match counts and the lock offset while the link
+searches or a count is not yet back to zero. Once a link has locked, those 24
+flip-flops hold still. The word gate clocks the word register and its type
+only in a cycle with a word at the gearbox (select_valid, locked and the
+link's enable). Between words the register then holds its value, so the D pins
+of the nine deskew entries behind it see no toggles. Both registers are
+qualified by word_valid downstream, and both enables include the link's
+enable, so they stop with the link's own gate. The savings are given in the
+run record "Power recovery, release 1.2", sections 2 and 3.
+
 2.4 SRAM clock advance
 ----------------------
 
@@ -198,8 +210,9 @@ the rule acts on a tenth of it only.
 
 The taps are balanced at the tree stage on the placement estimate: a tap
 whose latest register is early by more than half a stage gets sg13g2_buf_2
-delay stages in front of it, about 0.1 ns each. Nothing edits the tree after
-the tree stage. The clock pins stay on the south edge. In run R6 the root buffer beside
+delay stages in front of it, about 0.1 ns each. The repair stage after
+routing leaves the tree alone, and the trim stage that follows it edits the
+tree only as section 2.6 describes. The clock pins stay on the south edge. In run R6 the root buffer beside
 core_clk feeds the top junction over 995 um of trunk with one repeater.
 Moving core_clk under the junction would save about 375 um, or 0.08 ns, and
 would move the register port's pin row, so it was not done.
@@ -266,6 +279,37 @@ tree levels 1.71 ns, the gate 0.16 ns and the wires 0.23 ns. Between its
 latest and earliest register the delay buffers differed by 0.61 ns, the tree
 depth by one level (0.35 ns) and the wire by 0.17 ns, which makes up the
 1.113 ns.
+
+2.6 Clock arrival trim
+----------------------
+
+The hand-off SDC adds the mean clock arrival of each clock at the slow corner
+to every port delay, to the ps (integration notes, section 7). The top holds
+the hand-off of release 1.0, whose means are 3.053 ns for core_clk and
+2.965 ns for reg_clk, so a rebuilt tree must land on them. The trim stage
+(flow/clock_trim.tcl) runs on the repaired database, extracts it as the views
+do, and measures both means. It then moves them in up to six trials, each
+routed and extracted again, with the knobs below.
+
+==================  ===============================================  ===========
+Knob                Action                                           Step
+==================  ===============================================  ===========
+Pin stage           sg13g2_buf_8, buf_4 or buf_2 between the clock   about 90 ps
+                    pin and the root buffer
+Root position       root buffer moved from the pin toward its loads  0.2 to 0.6
+                                                                     ps a um
+Branch masters      core_clk branch buffers from sg13g2_buf_8 to     0.065 ps
+                    sg13g2_buf_4, on nets of up to 60 fF             each
+Leaf masters        reg_clk leaves between sg13g2_buf_1, buf_2 and   some ps
+                    buf_4, the best mix of all leaves                each
+==================  ===============================================  ===========
+
+The timer tries the branch and leaf masters on the extracted wires before
+anything is routed, and a trial takes them only where they reach the target.
+Otherwise a pin stage or a move aims 8 ps short of the target, and the next
+trial makes up the rest with the masters. No master grows beyond the one that
+the clock stage gave, so no neighbour moves. The stage ends when both means lie
+within 0.4 ps of their targets. Its report, 5_3_trim.txt, lists each trial.
 
 3 Floorplan
 ===========

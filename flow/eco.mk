@@ -3,7 +3,7 @@
 # ==============================================================================
 
 # The stage leaves the clock tree alone and reads no clock tree script.
-ECO_INPUTS := $(FLOW_RESULTS)/5_route.odb $(filter-out flow/clock_balance.tcl,$(STAGE_SCRIPTS)) flow/eco.tcl
+ECO_INPUTS := $(FLOW_RESULTS)/5_route.odb $(filter-out flow/clock_balance.tcl,$(STAGE_SCRIPTS)) flow/eco.tcl flow/reroute.tcl
 
 .PHONY: eco
 
@@ -14,3 +14,20 @@ $(FLOW_STAMPS)/eco.sha: $(ECO_INPUTS) FLOW_FORCE
 
 $(FLOW_RESULTS)/5_2_eco.odb: $(FLOW_STAMPS)/eco.sha
 	$(call flow_run,openroad -no_splash -exit flow/eco.tcl,5_2_eco)
+
+# ------------------------------------------------------------------------------
+# Clock arrival trim
+# ------------------------------------------------------------------------------
+
+TRIM_INPUTS := $(FLOW_RESULTS)/5_2_eco.odb $(filter-out flow/clock_balance.tcl,$(STAGE_SCRIPTS)) \
+               flow/clock_trim.tcl flow/reroute.tcl
+
+.PHONY: trim
+
+trim: $(FLOW_RESULTS)/5_3_trim.odb
+
+$(FLOW_STAMPS)/trim.sha: $(TRIM_INPUTS) FLOW_FORCE
+	$(call flow_stamp,$(TRIM_INPUTS))
+
+$(FLOW_RESULTS)/5_3_trim.odb: $(FLOW_STAMPS)/trim.sha
+	$(call flow_run,openroad -no_splash -exit flow/clock_trim.tcl,5_3_trim)

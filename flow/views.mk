@@ -22,7 +22,7 @@ VIEWS_SDCS      := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(FLOW_DESIGN)_$(m
 VIEWS_REPORTS   := $(VIEWS_DIR)/$(FLOW_DESIGN)_pins.rst $(VIEWS_DIR)/$(FLOW_DESIGN)_pins.csv \
                    $(VIEWS_DIR)/cell_list_report.txt
 VIEWS_GDS       := $(VIEWS_DIR)/$(FLOW_DESIGN).gds
-VIEWS_TO_COMMIT := $(FLOW_DESIGN).lef $(notdir $(VIEWS_LIBS)) $(FLOW_DESIGN)_pins.rst
+VIEWS_TO_COMMIT := $(notdir $(VIEWS_LIBS))
 
 ABSTRACT_FAULTS := $(VIEWS_WORK)/abstract_faults.lef
 SDC_FAULTS      := $(VIEWS_WORK)/sdc_faults
@@ -102,8 +102,10 @@ $(VIEWS_GDS): $(VIEWS_STAMP)
 # Committed copies
 # ------------------------------------------------------------------------------
 
-# The abstract, the timing models and the pin table are committed under views/,
-# and sign-off compares them with the ones that make views builds.
+# The abstract, the pin tables and the hand-off SDC files under views/ are
+# those of release 1.0, which the top holds, and only the timing models are
+# copied again. Sign-off compares every committed view with the one that
+# make views builds.
 views-copy: views
 	@mkdir -p $(VIEWS_COMMITTED)
 	$(foreach file,$(VIEWS_TO_COMMIT),cp $(VIEWS_DIR)/$(file) $(VIEWS_COMMITTED)/$(file);)

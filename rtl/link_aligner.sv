@@ -51,6 +51,10 @@ module link_aligner (
 
   logic link_clk;
   logic counter_clk;
+  logic search_clk;
+  logic word_clk;
+  logic search_step;
+  logic word_here;
   logic biterr_event;
   logic loss_event;
 
@@ -66,6 +70,23 @@ module link_aligner (
     .enable      (biterr_event | loss_event | clear_counters),
     .test_enable (test_enable),
     .gated_clk   (counter_clk)
+  );
+
+  // The search counts and the word register are gated from clk, not from
+  // link_clk, because the clock tree takes one gate on each branch. Both
+  // enables include enable, so they stop with link_clk.
+  clock_gate search_gate (
+    .clk         (clk),
+    .enable      (search_step),
+    .test_enable (test_enable),
+    .gated_clk   (search_clk)
+  );
+
+  clock_gate word_gate (
+    .clk         (clk),
+    .enable      (word_here),
+    .test_enable (test_enable),
+    .gated_clk   (word_clk)
   );
 
   // ----------------------------------------------------------------
@@ -122,6 +143,17 @@ module link_aligner (
 
   assign searching = enable & enabled_before & ~locked;
 
+  // Once locked, the counts only return to zero.
+  logic counts_nonzero;
+
+  always_comb begin
+    counts_nonzero = 1'b0;
+    for (int o = 0; o < 10; o++)
+      counts_nonzero = counts_nonzero | (match_count[o] != 2'd0);
+  end
+
+  assign search_step = searching | (enable & counts_nonzero);
+
   always_comb begin
     lock_now    = 1'b0;
     lock_offset = '0;
@@ -143,7 +175,7 @@ module link_aligner (
     end
   end
 
-  always_ff @(posedge link_clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int o = 0; o < 10; o++)
         match_count[o] <= '0;
@@ -179,14 +211,19 @@ module link_aligner (
     end
   end
 
+  // lock_now comes only while searching, so the offset sits on search_clk.
+  always_ff @(posedge search_clk or negedge rst_n) begin
+    if (!rst_n)
+      offset <= '0;
+    else if (lock_now)
+      offset <= lock_offset;
+  end
+
   always_ff @(posedge link_clk or negedge rst_n) begin
     if (!rst_n) begin
-      offset          <= '0;
       select_valid    <= 1'b0;
       select_position <= '0;
     end else begin
-      if (lock_now)
-        offset <= lock_offset;
       select_valid    <= select_valid_next;
       select_position <= select_position_next;
     end
@@ -198,7 +235,6 @@ module link_aligner (
   // Word classification
   // ----------------------------------------------------------------
 
-  logic word_here;
   logic idle_exact;
   logic idle_near;
   logic marker_near;
@@ -275,7 +311,6 @@ module link_aligner (
       word_count     <= '0;
       bad_run        <= '0;
       word_valid     <= 1'b0;
-      word_type      <= '0;
       biterr_event   <= 1'b0;
       loss_event     <= 1'b0;
     end else begin
@@ -285,14 +320,22 @@ module link_aligner (
       word_count     <= word_count_next;
       bad_run        <= bad_run_next;
       word_valid     <= emit;
-      word_type      <= emit_type;
       biterr_event   <= biterr_next;
       loss_event     <= loss_next;
     end
   end
 
-  // Qualified by word_valid, so the word register loads every cycle.
-  always_ff @(posedge link_clk) begin
+  // The word and its type load only with a word at the gearbox, so that
+  // the deskew entries behind them see no toggles between words. Both are
+  // qualified by word_valid.
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n)
+      word_type <= '0;
+    else
+      word_type <= emit_type;
+  end
+
+  always_ff @(posedge word_clk) begin
     word <= selected_word;
   end
 

@@ -40,3 +40,30 @@ built     = "$results/views/rda_ctb_fast_1p32V_m40C.lib"
 [[rebuilt]]
 committed = "views/rda_ctb_pins.rst"
 built     = "$results/views/rda_ctb_pins.rst"
+
+# The pin table in CSV and the hand-off SDC files stay those of release 1.0,
+# which the top holds. make views-copy leaves them alone.
+[[rebuilt]]
+committed = "views/rda_ctb_pins.csv"
+built     = "$results/views/rda_ctb_pins.csv"
+
+[[rebuilt]]
+committed = "views/rda_ctb_func.sdc"
+built     = "$results/views/rda_ctb_func.sdc"
+
+[[rebuilt]]
+committed = "views/rda_ctb_shift.sdc"
+built     = "$results/views/rda_ctb_shift.sdc"
+
+[[rebuilt]]
+committed = "views/rda_ctb_capture.sdc"
+built     = "$results/views/rda_ctb_capture.sdc"
+
+# ------------------------------------------------------------------------------
+#  Goals of release 1.2
+# ------------------------------------------------------------------------------
+
+# Workload power at the typical corner, 15% below release 1.1's 47.25 mW
+[[goal]]
+figure = "power_mw"
+max    = 40.2
