@@ -24,9 +24,11 @@ copies of the views that the top reads, and the documents.
 2 Contents
 ==========
 
-The release contains the parts below. Every folder is in the repository, and
-nothing in it depends on files outside the checkout other than the installed
-tools and the PDK.
+The release is commit 007b0b1, whose tree holds the parts below. Nothing in
+it depends on files outside the checkout other than the installed tools and
+the PDK. Later commits of the repository no longer hold the ECO's patches,
+configuration and views (section 6), so the release is rebuilt from its own
+commit only.
 
 ==================  ===============  ==================================================
 Part                Folder           Contents
@@ -103,8 +105,8 @@ committed again.
 
 Release 1.0 is rebuilt from its own commit, 3c25347, with the same command
 on a clean checkout of that commit. Its rtl/, tb/ and flow scripts are those
-of release 1.1 unchanged, and build/rda_ctb of release 1.1 gives the same
-databases at every stage (runs/reproducibility.rst).
+of release 1.1's tree unchanged, and build/rda_ctb of release 1.1 gives the
+same databases at every stage (runs/reproducibility.rst).
 
 4 Sign-off
 ==========
@@ -151,3 +153,14 @@ Views                               New GDS, netlists, parasitics and timing
                                     models; LEF, pin table and hand-off SDCs
                                     equal to release 1.0's
 ==================================  ============================================
+
+6 Work toward release 1.2
+=========================
+
+Commit 6ba2118 made release 1.1's patches the sources of rtl/ and tb/, so
+later commits build release 1.1's function from synthesis, and the 1.1 ECO's
+make rules, patches, configuration and views left the repository. The generic
+ECO scripts stay in eco/. Release 1.2, which recovers power, is not yet
+released. Its state is given in the README and in runs/power.rst. It keeps
+release 1.0's abstract, pin tables and hand-off SDCs, which views/ now holds
+together with the timing models.

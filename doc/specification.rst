@@ -287,29 +287,46 @@ The hand-off SDC adds the mean clock arrival of each clock at the slow corner
 to every port delay, to the ps (integration notes, section 7). The top holds
 the hand-off of release 1.0, whose means are 3.053 ns for core_clk and
 2.965 ns for reg_clk, so a rebuilt tree must land on them. The trim stage
-(flow/clock_trim.tcl) runs on the repaired database, extracts it as the views
-do, and measures both means. It then moves them in up to six trials, each
+(flow/clock_trim.tcl, ``make trim``) runs on the repaired database, extracts
+it as the views do, and measures both means. It does not yet converge on
+core_clk (see below), so the final stage still reads the repaired database. It then moves them in trials, each
 routed and extracted again, with the knobs below.
 
-==================  ===============================================  ===========
+==================  ===============================================  ============
 Knob                Action                                           Step
-==================  ===============================================  ===========
-Pin stage           sg13g2_buf_8, buf_4 or buf_2 between the clock   about 90 ps
-                    pin and the root buffer
-Root position       root buffer moved from the pin toward its loads  0.2 to 0.6
+==================  ===============================================  ============
+Pin stages          up to three buffers between the clock pin and    90 to 140 ps
+                    the root buffer, sg13g2_buf_8, buf_2 or buf_4    each
+Root position       root buffer moved from the pin toward its loads  0.25 to 0.6
                                                                      ps a um
-Branch masters      core_clk branch buffers from sg13g2_buf_8 to     0.065 ps
+Branch masters      core_clk branch buffers from sg13g2_buf_8 to     +0.065 ps
                     sg13g2_buf_4, on nets of up to 60 fF             each
-Leaf masters        reg_clk leaves between sg13g2_buf_1, buf_2 and   some ps
+Leaf masters        core_clk leaves from sg13g2_buf_4 to             -0.008 ps
+                    sg13g2_buf_2, on nets of up to 45 fF             each
+Leaf masters        reg_clk leaves among sg13g2_buf_1, buf_2 and     some ps
                     buf_4, the best mix of all leaves                each
-==================  ===============================================  ===========
+==================  ===============================================  ============
 
 The timer tries the branch and leaf masters on the extracted wires before
-anything is routed, and a trial takes them only where they reach the target.
-Otherwise a pin stage or a move aims 8 ps short of the target, and the next
-trial makes up the rest with the masters. No master grows beyond the one that
-the clock stage gave, so no neighbour moves. The stage ends when both means lie
+the incremental routing session starts, because the global router reroutes
+every net of a cell that changes master within a session, even when the
+master changes back. A trial takes the masters only where they reach the
+target. Otherwise the root moves, or, where the move cannot absorb the need,
+the timer picks the stages and their masters and the root stays for that
+trial. Moves and stages aim 8 ps short of the target, and a later trial makes
+up the rest with the buffer masters. A move takes the slope of the last two
+trials with the same stages, since a stage in front of the root makes the
+move up to four times steeper than the port's driver does. sg13g2_buf_4 is
+the slowest stage, since sg13g2_buf_2 has the smaller input and delay at a
+light load. No leaf takes a master wider than
+the one that the clock stage gave it, so no neighbour moves. The first
+routing of a trim can move a trunk net as well, which shifted the core_clk
+mean by up to 0.1 ns in the trials of release 1.2, so the stage measures
+again after every trial and runs up to eight. It ends when both means lie
 within 0.4 ps of their targets. Its report, 5_3_trim.txt, lists each trial.
+On the database of release 1.2, reg_clk reached its target within 0.3 ps,
+and core_clk did not, because every routed trial also moved trunk nets of the
+junction tree that it had not touched, by up to 0.13 ns at the mean.
 
 3 Floorplan
 ===========

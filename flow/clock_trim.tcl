@@ -30,18 +30,22 @@ set arrival_window  0.0004
 
 # The root buffer of a tree moves away from the clock pin toward its loads,
 # which hands wire from its own output to the weaker driver in front of it.
-# The first step assumes 0.2 ps a micron, later steps use the measured
-# slope. Where the move cannot reach the target, a stage goes in at the
-# clock pin first, the weaker the further the target.
-set first_slope   0.0002
-set max_trials    6
+# The first step takes the slope measured on release 1.1's database, 0.25 ps
+# a micron behind the core_clk port and 0.57 behind the reg_clk chain, and
+# later steps the slope of the last two trials. Where the move cannot reach
+# the target, a stage goes in at the clock pin first, the weaker the
+# further the target.
+set first_slopes  {core_clk 0.00025 reg_clk 0.00057}
+set max_trials    8
 set reach_share   0.8
 set max_reach     400.0
-set stage_masters {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
-set stage_share   0.7
+set stage_masters {sg13g2_buf_8 sg13g2_buf_2 sg13g2_buf_4}
+set stage_share   0.6
+set max_stages    3
 
 # Moves and stages aim short of the target by a margin that the branch
-# buffers then make up, since they can only slow the larger tree.
+# buffers then make up, since they slow the larger tree far more than the
+# leaves can speed it up.
 set coarse_margin 0.008
 
 # The last ps comes from the masters of tree buffers, which the timer tries
@@ -151,49 +155,62 @@ foreach clock [dict keys $arrival_targets] {
     dict set stages $clock ""
 }
 
-# A stage at the pin, or the next weaker one, with the root buffer back at
-# its start. Returns the cells to legalize.
-proc step_stage {clock} {
-    global stages stage_masters
-    set current [dict get $stages $clock]
-    set index [expr {$current eq "" ? 0 : [lsearch $stage_masters $current] + 1}]
-    if {$index >= [llength $stage_masters]} { return {} }
-    set master [lindex $stage_masters $index]
+# Stages between a clock pin and its root buffer, from the pin on
+proc pin_stages {clock} {
     set block [ord::get_db_block]
+    set found {}
+    set net [[$block findBTerm $clock] getNet]
+    while {1} {
+        set next NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { set next [$iterm getInst] }
+        }
+        if {$next eq "NULL" || ![string match ${clock}_trim_stage* [$next getName]]} break
+        lappend found $next
+        set net [output_net $next]
+    }
+    return $found
+}
 
-    # After the timer's trials of other masters, insert_buffer stops on the
-    # parasitics (EST-0104) until they are read again.
+# Masters of the stages that put the timer's mean highest without passing
+# the aim, or lowest where every mix passes it. Returns that mean.
+proc choose_stage_masters {clock aim} {
+    global stage_masters
+    set stages [pin_stages $clock]
+    set mixes {{}}
+    foreach stage $stages {
+        set longer {}
+        foreach mix $mixes {
+            foreach master $stage_masters { lappend longer [concat $mix [list $master]] }
+        }
+        set mixes $longer
+    }
+    set best ""
+    foreach mix $mixes {
+        foreach stage $stages master $mix {
+            if {[[$stage getMaster] getName] ne $master} { replace_cell [$stage getName] $master }
+        }
+        set mean [mean_clock_arrival $clock slow]
+        if {$best eq "" || ($mean <= $aim && ([lindex $best 0] > $aim || $mean > [lindex $best 0])) ||
+            ($mean > $aim && [lindex $best 0] > $aim && $mean < [lindex $best 0])} {
+            set best [list $mean $mix]
+        }
+    }
+    foreach stage $stages master [lindex $best 1] {
+        if {[[$stage getMaster] getName] ne $master} { replace_cell [$stage getName] $master }
+    }
+    return [lindex $best 0]
+}
+
+# One more stage at the clock pin
+proc add_stage {clock} {
+    global stage_masters
     read_parasitics $::trim_spef
-    set port [$block findBTerm $clock]
-    if {$current eq ""} {
-        lassign [$port getFirstPinLocation] valid x y
-        insert_buffer -buffer_cell $master -net [[$port getNet] getName] \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name ${clock}_trim_stage -net_name ${clock}_trim_net
-    }
-    # insert_buffer adds a number to the name, so the stage is found as the
-    # port's only load.
-    set stage NULL
-    foreach iterm [[$port getNet] getITerms] {
-        if {[$iterm isInputSignal]} { set stage [$iterm getInst] }
-    }
-    if {$stage eq "NULL" || ![string match ${clock}_trim_stage* [$stage getName]]} {
-        error "clock trim: no stage found behind $clock"
-    }
-    if {$current ne ""} {
-        replace_cell [$stage getName] $master
-    }
-    dict set stages $clock $master
-
-    # The root buffer goes back to its start only if it has moved, since its
-    # output is a long trunk net that would be routed again.
-    set root [lindex [dict get $::paths $clock] 0]
-    set before [$root getLocation]
-    place_on_path $clock 0.0
-    if {[$root getLocation] eq $before} {
-        return [list $stage]
-    }
-    return [list $stage $root]
+    set port [[ord::get_db_block] findBTerm $clock]
+    lassign [$port getFirstPinLocation] valid x y
+    insert_buffer -buffer_cell [lindex $stage_masters 0] -net [[$port getNet] getName] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name ${clock}_trim_stage -net_name ${clock}_trim_net
 }
 
 proc settled {means} {
@@ -257,6 +274,8 @@ proc leaf_choices {name} {
 
 # Large tree: branch buffers go to sg13g2_buf_4 in batches, or back to
 # sg13g2_buf_8, until the timer puts the mean within a tenth of the window.
+# To go down further, leaves go from sg13g2_buf_4 to sg13g2_buf_2, about
+# 0.008 ps each.
 proc batch_trim {clock target} {
     global leaf_batch arrival_window branch_load_max
     set start [mean_clock_arrival $clock slow]
@@ -268,6 +287,13 @@ proc batch_trim {clock target} {
             lappend candidates [list $name $master sg13g2_buf_4]
         } elseif {$need < 0 && $master eq "sg13g2_buf_4"} {
             lappend candidates [list $name $master sg13g2_buf_8]
+        }
+    }
+    if {$need < 0} {
+        foreach name [tree_cells $clock clock_leaf_*] {
+            if {[leaf_master $name] eq "sg13g2_buf_4" && "sg13g2_buf_2" in [leaf_choices $name]} {
+                lappend candidates [list $name sg13g2_buf_4 sg13g2_buf_2]
+            }
         }
     }
     set changed 0
@@ -413,6 +439,7 @@ while {$trial < $max_trials && ![settled $means]} {
             dict lappend samples $clock [list $distance {}]
             continue
         }
+        set first_slope [dict get $first_slopes $clock]
         set slope $first_slope
         if {[llength $history] > 1} {
             lassign [lindex $history end-1] last_distance last_mean
@@ -422,19 +449,38 @@ while {$trial < $max_trials && ![settled $means]} {
             if {$slope <= 0} { set slope $first_slope }
         }
         set reach [lindex [dict get $paths $clock] end]
-        set aim [expr {$mean < $target - $coarse_margin ? $target - $coarse_margin : $target}]
-        if {$distance == 0.0 && $aim - $mean > $stage_share * $reach * $slope} {
-            set cells [step_stage $clock]
-            if {[llength $cells]} {
-                puts "clock trim: $clock gets a [dict get $stages $clock] stage at its pin"
-                lappend moved $clock
-                lappend movers {*}$cells
-                dict set samples $clock [list [list 0.0 {}]]
-                continue
+        set aim [expr {$target - $coarse_margin}]
+
+        # The root moves first, on the slope of its last two samples with
+        # the same stages. Stages are chosen again only where the move
+        # cannot absorb the need, and then the root stays put for a trial,
+        # so that the next move has a sample of the new stages to start from.
+        set next [expr {$distance + ($aim - $mean) / $slope}]
+        set stage_cells {}
+        if {$next < 0.0 || $next > $reach} {
+            set masters_before [lmap stage [pin_stages $clock] {[$stage getMaster] getName}]
+            set room [expr {$stage_share * $reach * $slope}]
+            read_parasitics $::trim_spef
+            set expected [choose_stage_masters $clock $aim]
+            while {$aim - $expected > $room && [llength [pin_stages $clock]] < $max_stages} {
+                add_stage $clock
+                set expected [choose_stage_masters $clock $aim]
+            }
+            foreach stage [pin_stages $clock] master_before [concat $masters_before [lrepeat $max_stages ""]] {
+                if {$stage eq ""} continue
+                if {[[$stage getMaster] getName] ne $master_before} { lappend stage_cells $stage }
             }
         }
-        set next [expr {min($reach, max(0.0, $distance + ($aim - $mean) / $slope))}]
-        if {$next == $distance} {
+        if {[llength $stage_cells]} {
+            dict set stages $clock [lmap stage [pin_stages $clock] {[$stage getMaster] getName}]
+            puts "clock trim: $clock stages [dict get $stages $clock], timer mean [format %.4f $expected] ns"
+            lappend movers {*}$stage_cells
+            lappend moved $clock
+            dict set samples $clock [list [list $distance {}]]
+            continue
+        }
+        set next [expr {min($reach, max(0.0, $next))}]
+        if {abs($next - $distance) < 0.5} {
             puts [format "clock trim: %s cannot move beyond %.1f um" $clock $distance]
             continue
         }
@@ -482,8 +528,10 @@ while {$trial < $max_trials && ![settled $means]} {
         route_in_detail
     }
 
+    # A clock that stayed still can move with its neighbour's wires, so its
+    # last sample takes the new figure too.
     set means [measure_arrivals trial$trial]
-    foreach clock $moved {
+    foreach clock [dict keys $arrival_targets] {
         set history [dict get $samples $clock]
         lset history end 1 [dict get $means $clock]
         dict set samples $clock $history

@@ -19,6 +19,10 @@ $(FLOW_RESULTS)/5_2_eco.odb: $(FLOW_STAMPS)/eco.sha
 # Clock arrival trim
 # ------------------------------------------------------------------------------
 
+# The trim does not yet converge on core_clk (design specification, section
+# 2.6), so the final stage still reads the repaired database and make trim
+# runs the stage on its own.
+
 TRIM_INPUTS := $(FLOW_RESULTS)/5_2_eco.odb $(filter-out flow/clock_balance.tcl,$(STAGE_SCRIPTS)) \
                flow/clock_trim.tcl flow/reroute.tcl
 

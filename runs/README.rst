@@ -31,6 +31,9 @@ R8     sign-off    +0.496    0         +0.040    0         0      853,684     re
 E1     ECO 1.1     +0.440    0         +0.039    0         0      853,797     eco.rst
 D9     ECO 1.1     +0.760    0         +0.032    0         \-     853,797     reproducibility.rst
 R9     sign-off    +0.440    0         +0.039    0         0      853,797     eco.rst
+A      global rte  +0.088    0         +0.031    0         \-     \-          power.rst
+B      global rte  -0.124    -0.211    +0.030    0         \-     \-          power.rst
+D10    sign-off    +0.530    0         +0.045    0         0      856,540     power.rst
 =====  ==========  ========  ========  ========  ========  =====  ==========  ===========================
 
 Hold is not judged before the clock tree, because the clocks are still ideal.
@@ -93,8 +96,18 @@ checks, [frozen] and E1's record included), and ran the project's checks on
 the ECO's database. Both builds gave the databases of R8 for release 1.0 and
 of E1 for the ECO, equal in bytes (reproducibility.rst, section 5).
 
-The picture rda_ctb_layout.png is generated from the ECO's final database of
-R9 by ``make runs-picture`` (scripts/layout_picture.py, then a resize).
+A and B are the power attempts of release 1.2 (power.rst), built by ``make
+groute`` in this checkout's build folder and in a scratch worktree, and judged
+at global route by the flow's own reports and at the clock tree stage by
+``scripts/power_estimate.sh``. D10 is A continued by ``make route eco`` and
+the final stage straight after the repair stage, with its views, judged by
+``signoff run signoff/rda_ctb.toml`` (SIGNOFF FAIL on the hand-off SDCs and
+the record, both in signoff/pending) and the project's checks. Its hold is
+that of the sign-off at the fast corner, and its build was not repeated.
+
+The picture rda_ctb_layout.png is generated from D10's final database by
+``make runs-picture`` (scripts/layout_picture.py, then a resize). Release
+1.1's picture, from R9's ECO database, is in commit 007b0b1.
 runs/signoff.csv holds the main figures of R7 for rda_ctb and of E1 for
 rda_ctb_eco, written by their ``--record`` runs, which R8's and R9's release
 bars compared within 2%.

@@ -1,0 +1,254 @@
+===========================
+Power recovery, release 1.2
+===========================
+
+Release 1.1 used 47.25 mW on the sign-off workload (the bench run
+``workload``, typical corner, 7.14 ns), of which the clock tree took
+15.29 mW. Release 1.2 aims at 40.2 mW or less, 15% below, with the same
+workload, constraints and targets. This record gives the breakdown of
+release 1.1, the plan that follows from it, and each attempt.
+
+1 Breakdown of release 1.1
+==========================
+
+The breakdown below is taken from the sign-off of run R9's database, its
+per-instance power table and its activity file, by
+``openroad -python scripts/power_breakdown.py``. A net's switching power is
+booked to its driver, so a leaf buffer carries the charge of the register
+clock pins on its net. A cell runs at the full rate when its output toggles
+at the rate of its clock port.
+
+The sign-off groups of R9 were the following.
+
+=============  ========
+Group          mW
+=============  ========
+Sequential     21.196
+Clock          15.289
+Combinational  7.395
+Macro          3.370
+Leakage        0.012
+Total          47.251
+=============  ========
+
+The clock tree splits by stage as below.
+
+================  =====  =========  =========  ======  ===================
+Stage             Cells  Internal   Switching  Total   Of it at full rate
+================  =====  =========  =========  ======  ===================
+Root and trunk    6      0.058      0.133      0.192   0.192 (6 cells)
+Junctions         29     0.304      0.504      0.808   0.808 (29)
+Tap delay stages  137    0.370      0.135      0.505   0.505 (137)
+Taps              31     0.324      0.497      0.821   0.821 (31)
+Regions           98     1.010      1.252      2.263   2.263 (98)
+Clock gates       486    1.383      0.201      1.584   0.357 (57)
+Stand-ins         71     0.350      0.133      0.483   0.483 (71)
+Branch buffers    557    1.681      1.259      2.941   2.328 (128)
+Leaves            2207   3.216      2.080      5.297   4.230 (514)
+SRAM clock taps   16     0.165      0.197      0.362   0.362 (16)
+reg_clk chain     20     0.027      0.009      0.036   0.036 (20)
+Clock tree        3658   8.887      6.400      15.289  12.384 (1107)
+================  =====  =========  =========  ======  ===================
+
+The 7,703 register clock pins take 1.222 mW of the tree's switching power.
+The flip-flops themselves take 21.196 mW. The 804 flip-flops whose D, SCD and
+Q never toggle spend 21.5 fJ a clock toggle, which puts 11.995 mW of the
+flip-flops' internal power at their clock pins and 7.629 mW at their data
+toggles.
+
+By unit the power splits as below. Synthesised gates go to the unit that holds
+most of the endpoints of their fanout cone.
+
+===================  ==========  =============  ======  ======
+Unit                 Sequential  Combinational  Macro   Total
+===================  ==========  =============  ======  ======
+Aligners             7.143       2.975          0       10.118
+Deskew               8.412       1.091          0       9.503
+Decoder              1.932       1.847          0       3.779
+Packers              0.211       0.168          0       0.379
+Other receiver       0.119       0.018          0       0.138
+Reader               1.809       0.751          0       2.560
+SRAM banks           1.384       0.537          3.370   5.291
+Register file        0.166       0.008          0       0.174
+Reset synchronizers  0.018       0              0       0.018
+Clock tree           1.584       13.706         0       15.289
+===================  ==========  =============  ======  ======
+
+Most of the sequential power sits in two places. 1,591 flip-flops are clocked
+at the full rate and take 12.14 mW, with 7.0 mW more in the leaves, branch
+buffers and stand-ins that serve them. Among them, the aligners' SYNC search
+counts (``match_count``, 320 flip-flops, 2.00 mW) and lock offsets
+(``offset``, 64, 0.41 mW) hold still once the links are locked, which they
+are for the whole workload (7,400 and 5,800 toggles a second). The second
+place is the deskew buffers. Their 1,728 entry flip-flops are gated and
+clocked in 3% of the cycles, yet take 4.74 mW, because each entry's D pin
+follows the aligner's word register, which loads every cycle and toggles
+6.2e7 times a second, and a toggle at the D pin of sg13g2_sdfrbpq_1 costs
+about 40 fJ. That word register (192 flip-flops, named ``write_data`` after
+synthesis) takes 1.87 mW itself.
+
+2 Plan
+======
+
+Each lever is listed below with the saving that the breakdown gives it.
+The flip-flop figures use 21.5 fJ a clock toggle and 40 fJ a D toggle, and
+the tree figure uses the 4.4 uW a flip-flop that the full-rate leaves,
+branch buffers and stand-ins cost in R9.
+
+===  ===================================================  ==========  =========================================
+No.  Lever                                                Estimate    Basis
+===  ===================================================  ==========  =========================================
+L1   Search counts and lock offset of each aligner        3.7 mW      384 flip-flops at 2.40 mW and their
+     behind a clock gate whose enable is the search                   share of the free-running tree (1.7 mW),
+     step (rtl/link_aligner.sv)                                       less 16 new gates at full rate
+L2   Word register and word type of each aligner loaded   3.5 mW      192 flip-flops of 1.87 mW clocked in
+     only with a word at the gearbox, behind a clock                  about 40% of the cycles, and the D
+     gate (rtl/link_aligner.sv)                                       toggles of 1,728 entries halved
+L3   Leaves sg13g2_buf_2 and branch buffers               1.3 mW      buf_2 and buf_4 spend about half the
+     sg13g2_buf_4 (flow/clock_tree.tcl)                               internal energy of buf_4 and buf_8
+L4   Taps balanced without delay stages                   0.5 mW      137 sg13g2_buf_2 at 0.505 mW
+L5   Trunk on Metal4 and Metal5 at the wide rule          none        A wider wire has more capacitance, and
+                                                                      the trunk nets switch 0.65 mW in all
+L6   SRAM clock advance 0.7 to 0.9 ns                     none        Timing lever, no power
+L7   Reset net as a buffered tree                         none        The reset toggles 32,000 times a second
+===  ===================================================  ==========  =========================================
+
+L1 and L2 add up to about 7.2 mW, which reaches the 7.05 mW that the target
+asks for with little to spare. L3 and L4 add 1.8 mW more at a cost in the
+tree's balance. The RTL levers come first because the clock tree keeps the
+tree's structure, and the hand-off SDC of release 1.0 fixes the mean clock
+arrival that the tree must land on (section 4). L5 to L7 are timing and
+structure items of the README's open list and save no power.
+
+3 Attempts
+==========
+
+Each attempt was judged at the clock tree stage with the workload's activity
+on that stage's netlist, by ``scripts/power_estimate.sh``, which runs the
+workload on the netlist of the database in Verilator, reads the activity into
+OpenROAD with the placement estimate of the wires and reports power at the
+typical corner. On R9's databases the estimate read 47.24 mW on the final
+database with the sign-off parasitics and 46.89 mW on the clock tree stage,
+against 47.25 mW at sign-off.
+
+The attempts are listed below. Setup and skew are the flow's own figures at
+global route, on the placement estimate of the clock tree stage's balance.
+
+=======  ======================  =================  =========  =========  ============
+Attempt  Change                  Power, tree stage  Setup, GR  Skew, GR   Sign-off
+=======  ======================  =================  =========  =========  ============
+R9       release 1.1             46.89 mW           +0.102 ns  0.452 ns   47.25 mW
+A        L1 and L2               38.24 mW           +0.088 ns  0.383 ns   38.56 mW (D10)
+B        L1, L2 and L3           36.15 mW           -0.124 ns  0.478 ns   not routed
+=======  ======================  =================  =========  =========  ============
+
+A met the target at the tree stage with 2 mW to spare, 8.65 mW below R9's
+estimate. By group the estimate fell from 21.18 to 14.76 mW in the flip-flops
+and from 15.27 to 13.29 mW in the clock tree. Of the tree, the leaves fell by
+1.34 mW and the branch buffers by 0.63 mW, since 576 flip-flops left the
+free-running branches. The gates grew from 486 to 499 cells, clones included,
+and their power fell from 1.567 to 1.560 mW. After the repair stage the estimate read 38.55 mW.
+
+B built the leaves from sg13g2_buf_2 and the branch buffers from sg13g2_buf_4,
+on top of A. It saved 2.09 mW more at the tree stage, but its core_clk tree
+came out 0.069 ns later and 0.095 ns wider at global route than A's, and setup
+missed by 0.124 ns there where A had 0.088 ns to spare. A met the target
+without it, so B was not routed, and the L3 figure stands as the estimate for
+a later release. L4 was not tried, for the same reason.
+
+4 Clock arrival
+===============
+
+The hand-off SDC of release 1.0 states the mean clock arrivals at the slow
+corner, 3.053 ns for core_clk and 2.965 ns for reg_clk, and adds them to every
+port delay. A's tree gave 2.951 ns and 2.920 ns after the repair stage, 0.1 ns
+and 0.045 ns early, because 576 flip-flops had moved from the free-running
+branches to gated ones, which changed the tree's groups. The new trim stage
+(design specification, section 2.6) brings both means back on the hand-off's
+figures after the repair stage.
+
+The trim was tried on release 1.1's repaired database first, with targets
+7 ps and 5 ps above its own means. The branch masters moved core_clk within
+0.8 ps of the timer's figure in one routed trial. The first versions of the
+stage missed in three ways, each of which the stage now avoids.
+
+* A leaf of reg_clk grown to sg13g2_buf_8 was moved by the legalizer, and
+  the mean missed the timer's figure by 10 ps. Masters no longer grow.
+* The timer's trials of masters inside an incremental routing session left
+  every net that they touched to be routed again, 321 clock nets in one
+  trial, though the masters changed back. The trials now run before the
+  session.
+* sg13g2_buf_4 is the slowest pin stage and sg13g2_buf_2 a faster one, so
+  stepping from buf_8 through buf_4 to buf_2 moved the mean down, not up. The
+  timer now picks the stages' masters.
+
+On A the stage did not converge. reg_clk reached its target within 0.3 ps
+in two trials of different versions (2.96504 and 2.96533 ns against
+2.965 ns), by a move of its root buffer and then leaf masters. core_clk did
+not, because each routing of a trial also moved the long trunk nets of the
+junction tree, on nets that the trial had not touched. Between two trials
+whose only change was the master of the pin stages, the arrival at the top
+junction's output moved with the stages (31 ps earlier, as the timer said),
+and the arrivals two junctions further on came 0.126 ns later, which put the
+mean 0.133 ns above the timer's figure. The trials on A gave the core_clk
+means below, in ns, against the target of 3.053 ns. The versions differ in
+how the pin stages were chosen (stepped through a fixed order, or picked by
+the timer), in whether the coarse steps aimed 8 ps below the target from
+above too, and in whether the root moved before the stages changed. The last
+is the one committed.
+
+=====  ===============  ===================  ==========  ==========
+Trial  Stepped stage    Timer-picked stages  Aim below   Move first
+=====  ===============  ===================  ==========  ==========
+0      2.9514           2.9514               2.9514      2.9514
+1      2.9022           2.9052               2.9052      2.9022
+2      2.9391           3.0845               3.1046      3.0708
+3      2.9243           3.0563               3.1939      3.1773
+4      stopped          3.0481               stopped     stopped
+=====  ===============  ===================  ==========  ==========
+
+Each version was stopped once its course was clear, so the trim stage has
+not yet ended on A, and the sign-off of section 5 judges A's repaired
+database with the final stage taken straight after the repair stage. A next
+attempt needs trunk nets that the trim's routing leaves alone, or the coarse
+part of the trim at the clock tree stage, before the trunk is routed, with
+only buffer masters after routing, whose trials stayed within 0.8 ps of the
+timer.
+
+5 Result
+========
+
+Build D10 is A's database with the final stage taken straight after the
+repair stage, judged by ``signoff run signoff/rda_ctb.toml`` in this
+checkout's build folder. The sign-off figures are given below against R9's.
+
+==========================  =========  =========
+Figure                      R9         D10
+==========================  =========  =========
+Workload power              47.25 mW   38.56 mW
+Clock                       15.29 mW   13.32 mW
+Sequential                  21.20 mW   14.76 mW
+Combinational               7.40 mW    7.12 mW
+Macro                       3.37 mW    3.37 mW
+Setup, slow corner          +0.440 ns  +0.530 ns
+Hold, fast corner           +0.039 ns  +0.045 ns
+core_clk skew, slow corner  0.578 ns   0.481 ns
+Clock slew, typical         63.7 ps    66.6 ps
+==========================  =========  =========
+
+The power goal of 40.2 mW is met with 1.64 mW to spare, and A's estimate at
+the repair stage (38.55 mW) was within 0.02 mW of the sign-off. By unit the
+aligners fell from 10.12 to 7.87 mW and the deskew buffers from 9.50 to
+5.09 mW. Of the clock tree, the full-rate part fell from 12.38 to 9.92 mW,
+the leaves from 5.30 to 3.99 mW and the branch buffers from 2.94 to 2.33 mW.
+
+The sign-off of D10 ends in SIGNOFF FAIL on two groups. The rebuilt check
+finds the three hand-off SDCs different from release 1.0's, since the mean
+arrivals are those of section 4 before any trim. The record check finds the
+power and the count of excepted endpoints (12,916 against 12,948) moved from
+the record, as the RTL changes them. Every other group passes, the goals
+included. Of the project's checks, check_cells, hold_share (0.24%),
+clock_report at both corners, the scan shift simulation and the four-state
+check pass, and check_floorplan fails on the south strip at 60.11% routed
+against 60%. All of these are listed in signoff/pending. Release 1.2 is not
+cut.

@@ -9,54 +9,69 @@ An AXI4-Lite port at half the core clock holds the enables, SYNC and the error
 counters. The block is built flat in IHP SG13G2 at 140 MHz from the approved
 cell list, with an L-shaped outline.
 
-![Routed layout, run R9](runs/rda_ctb_layout.png)
+![Routed layout, run D10](runs/rda_ctb_layout.png)
 
-Release 1.1 is the current release. It corrects the OVERRUN count of release
-1.0 (design review E-1, interface specification, section 4.7) by a functional
-ECO on the routed layout of release 1.0: the same abstract, pins, outline and
-clock tree, every cell of 1.0 where it was, 21 gates added and 6 dead gates
-removed. Run R9, one `make signoff SIGNOFF_FLAGS=--release` on a clean
-checkout of commit 007b0b1 with an empty build folder, not resumed, rebuilt
-release 1.0 and the ECO and signed off both: SIGNOFF PASS for rda_ctb and
-for rda_ctb_eco with the release bars, [frozen] included, and every check of
-the project passes on both databases. Release 1.0's database equals that of
-its own release run R8 at every stage, and build D9 of the same commit gave
-the same databases as R9, the ECO stage included (runs/eco.rst,
-runs/reproducibility.rst). The top takes the new GDS, netlists, parasitics
-and timing models and keeps the LEF, pin table and SDCs of 1.0
-(doc/integration.rst, section 13).
+Release 1.1 is the current release (commit 007b0b1, run R9). Release 1.2,
+which recovers power, is built and recorded but not yet released. Its RTL
+gates the aligners' SYNC search registers and loads their word registers only
+with a word, which cuts the toggles at 1,728 deskew entries (design
+specification, section 2.3; runs/power.rst). The layout is rebuilt from
+synthesis on release 1.0's outline, pins, macro placement and power grid, and
+a new trim stage is to bring the mean clock arrivals back to those of
+release 1.0's hand-off SDC, so that the LEF, pin tables and hand-off SDCs stay
+equal to release 1.0's in every byte (design specification, section 2.6). It
+does not yet do so for core_clk.
+
+Build D10 (this checkout's build folder at the commit that records it, the final stage taken
+straight after the repair stage) meets the power goal and every target of
+the specification but one region density: 38.56 mW on the sign-off workload against 47.25 mW in release
+1.1, 18.4% less, of which the clock tree takes 13.32 mW (1.1: 15.29 mW). Its
+sign-off ends in SIGNOFF FAIL on two groups, both listed in signoff/pending.
+The hand-off SDCs differ from release 1.0's, because the mean clock arrivals
+come out at 2.951 ns (core_clk) and 2.920 ns (reg_clk) at the slow corner
+against 3.053 and 2.965 ns, and the trim stage that should restore them does
+not yet converge on core_clk (runs/power.rst, section 4). The record check
+fails on the power and on the count of excepted endpoints, which release 1.2
+changes by design and which its record run, not yet made, will renew. The
+project's checks pass on D10 but for the south strip, routed at 60.11%
+against 60%. Release 1.2 is therefore not cut.
 
 ## Targets and results
 
-The table gives each target of the specification against the figure of
-release 1.1's run R9, the ECO's database (see runs/README.rst). Where R9 did
-not measure a figure again, the row names release 1.0's run R8, whose layout
-the ECO keeps but for 21 added and 6 removed gates.
+The table gives each target of the specification against the figures of
+build D10 (release 1.2's RTL, not released), and of release 1.1's run R9
+where they differ.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | D10 (1.2, not released) | R9 (release 1.1) |
 |---|---|---|---|
-| Core clock, setup at slow, 1.08 V, 125 C | 7.14 ns, WNS >= 0 | +0.440 ns (1.0: +0.496 ns) | R9 |
-| Hold at slow and fast corners | >= 0 | +0.163 ns slow, +0.039 ns fast | R9 |
-| Latency, last frame word to first beat | <= 14 cycles | 11 cycles | R9 bench |
-| Cycles from first to last beat of a window | <= 512 | 512 | R9 bench |
-| Die area (bounding box of the L) | <= 3,148,000 um2 | 3,147,476 um2 (2135.04 x 1474.20 um) | R9 |
-| Utilization at floorplan | 52% | 52.2% | R8 |
-| Region densities | under 60% | 49.6% to 52.6% placed (east strip 29.1%), 53.3% to 58.9% routed (east strip 32.5%) | R8 |
-| Cells | 31,000 planned | 36,726 after synthesis of the patched RTL (1.0: 36,717) | R9 |
-| Scan chains | 8, within 5% | 8 of 962 to 963 flip-flops, shift simulation passes | R9 |
-| Off-list instances | none, tree, hold, tie and fill included | none in the final database | R9 (check_cells) |
-| Hold buffers | under 8% of cell area | 0.27% | R9 (hold_share) |
-| Clock tree, slow corner | skew <= 0.8 ns, insertion <= 4.0 ns | 0.578 ns, 3.395 ns | R9 (clock_report) |
-| Clock slew, typical corner | <= 150 ps | 64 ps worst | R9 |
-| Port skew to the mean arrival | <= 0.5 ns | 0.302 ns | R9 |
-| Static IR drop | within 2% a rail | 0.080% worst rail (0.97 mV), 47.3 mW workload power | R9 |
-| Fanout 8, slew, capacitance | Liberty and SDC limits | met | R9 |
-| DRC, LVS, antennas | clean | clean | R9 |
-| Equivalence, gate-level simulation | pass | pass, and the ECO's netlist proved against the patched RTL's by ABC | R9 |
-| Bench, coverage | every run passes, 90% lines and branches | 12 runs pass, 99.75% lines, 98.94% branches | R9 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | R9 |
-| Frozen layout of 1.0 | pins, pin order, outline, clock tree, placement | kept; 21 cells added, 6 removed, 0 moved, 74 nets rerouted | R9 |
-| Two builds of one commit | equal databases and views | equal at every stage, the ECO included (D9, R9; D7, D8, R7, R8 for 1.0) | runs/reproducibility.rst |
+| Workload power, typical corner | goal of 1.2: <= 40.2 mW | 38.56 mW | 47.25 mW |
+| Clock tree power | none | 13.32 mW | 15.29 mW |
+| Core clock, setup at slow, 1.08 V, 125 C | 7.14 ns, WNS >= 0 | +0.530 ns | +0.440 ns |
+| Hold at slow and fast corners | >= 0 | +0.189 ns slow, +0.045 ns fast | +0.163 ns, +0.039 ns |
+| Latency, last frame word to first beat | <= 14 cycles | 11 cycles | 11 cycles |
+| Cycles from first to last beat of a window | <= 512 | 512 | 512 |
+| Die area (bounding box of the L) | <= 3,148,000 um2 | 3,147,476 um2 (2135.04 x 1474.20 um) | same |
+| Utilization at floorplan | 52% | 52.35% | 52.2% (R8) |
+| Region densities | under 60% | south strip 60.11% routed, the others under 60% | 58.9% worst (R8) |
+| Cells | 31,000 planned | 36,902 after synthesis | 36,726 |
+| Scan chains | 8, within 5% | 8 of 962 to 963 flip-flops, shift simulation passes | same |
+| Off-list instances | none | none in the final database (check_cells) | none |
+| Hold buffers | under 8% of cell area | 0.24% | 0.27% |
+| Clock tree, slow corner | skew <= 0.8 ns, insertion <= 4.0 ns | 0.481 ns, 3.230 ns (clock_report) | 0.578 ns, 3.395 ns |
+| Clock slew, typical corner | <= 150 ps | 66.6 ps worst | 63.7 ps |
+| Port skew to the mean arrival | <= 0.5 ns | 0.255 ns | 0.302 ns |
+| Static IR drop | within 2% a rail | 0.078% worst rail (0.93 mV) | 0.080% |
+| Fanout 8, slew, capacitance | Liberty and SDC limits | met | met |
+| DRC, LVS, antennas | clean | clean | clean |
+| Equivalence, gate-level simulation | pass | pass | pass |
+| Bench, coverage | every run passes, 90% lines and branches | 12 runs pass, 99.757% lines, 98.947% branches | 99.75%, 98.94% |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | same |
+| LEF, pin tables, hand-off SDCs | equal to release 1.0's | LEF and pin tables equal; SDCs differ in the mean arrivals | equal |
+
+Setup at D10 is better than at R9, and no slack was given up for power. The
+worst setup path of D10 at the slow corner runs from the configuration
+register control_value[1998] to the enable of a clone of chip 3's packer map
+gate, at +0.530 ns.
 
 ## RTL
 
@@ -70,13 +85,14 @@ found such a window counted twice in OVERRUN and its first vector emitted
 (design review DR-3). A later RTL change needs a reason from a report, a
 review finding or a failing test, and its commit names that reason.
 
-rtl/ and tb/ are release 1.0's and stay as they are, so that make rebuilds
-its database. Release 1.1 changes the RTL and the bench by patches in eco/,
-which make applies to a copy (eco/source.sh): eco/fix.patch keys the OVERRUN
-count in bank_reader on the bank's done state (design review E-1), and
-eco/tests.patch adds the take-back cases to run backpressure. With the
-cases alone, release 1.0 fails that run on 12 cases (runs/eco_bench_base.txt);
-with both patches every run passes.
+rtl/ and tb/ hold release 1.1's sources since commit 6ba2118, which applied
+the two patches of that release (the OVERRUN rule of design review E-1 and the
+take-back cases of run backpressure). The bench is locked at that state.
+Release 1.2 changed rtl/link_aligner.sv for power only: the SYNC match counts
+and lock offset sit behind a search gate, and the word register and its type
+load only with a word at the gearbox, behind a word gate (design
+specification, section 2.3). The breakdown of release 1.1 that called for
+each of them is in runs/power.rst.
 
 ## Building and testing
 
@@ -92,7 +108,7 @@ shift simulation and the four-state check.
 |---|---|
 | `make place` | Synthesis, floorplan and placement into build/rda_ctb |
 | `make ci` | The checks of continuous integration |
-| `make signoff` | Release 1.0's flow to GDS, its views, `signoff run` and the project's checks, then the same for the ECO of release 1.1 (`make eco-signoff`) |
+| `make signoff` | The flow to GDS with the clock arrival trim, the views, `signoff run` and the project's checks |
 | `make views` | The hand-off views of the final database (doc/integration.rst) |
 | `make views-copy` | The views that are committed under views/ |
 | `make runs-picture`, `make runs-congestion` | The pictures under runs/ |
@@ -101,12 +117,8 @@ shift simulation and the four-state check.
 | `make fingerprints`, `make fingerprint-compare OTHER=...` | Content fingerprints of each stage's database, and their comparison with another build |
 | `make fingerprint-faults` | The fingerprint comparison on a moved cell and a removed wire |
 | `make handoff-compare` | Port slacks under the flow's and the hand-off SDC (doc/integration.rst, section 7) |
-| `make eco-final`, `make eco-views` | Release 1.1: the patched RTL's synthesis, the register compare and logic patch, the ECO stage on release 1.0's final database, its final database, GDS and proof, and its views (build/rda_ctb_eco) |
-| `make eco-signoff` | `signoff run signoff/rda_ctb_eco.toml` and the project's checks on the ECO's database (also run by `make signoff`) |
-| `make eco-bench-base`, `make eco-bench` | The bench with eco/tests.patch on release 1.0 (record runs/eco_bench_base.txt) and on the patched RTL |
-| `make eco-probes`, `make eco-probe-faults` | The read path assertions on the patched RTL, and their planted faults |
-| `make eco-arcs`, `make eco-faults` | Timing model arcs of 1.1 against 1.0, and the proof and arc compare on bad inputs |
-| `make eco-fingerprints` | Content fingerprints of the ECO's databases |
+| `make power-estimate STAGE=4_cts` | Workload power at the typical corner on a stage's database, before routing (runs/power.rst) |
+| `make arcs`, `make arcs-faults` | Timing model arcs against release 1.1's, and the compare on a model that lost an arc |
 
 `make signoff SIGNOFF_FLAGS=--record` also renews runs/signoff.csv, and
 `SIGNOFF_FLAGS=--release` applies the release bars. The command takes only
@@ -124,12 +136,33 @@ result in it is rebuilt from the committed files.
 - doc/interface.rst: ports, link format, registers and behaviour at the ports
 - doc/design_review.rst: the review findings and what covers each
 - doc/integration.rst: notes for the concentrator top
-- doc/release.rst: what release 1.1 contains, and how release 1.0 is rebuilt
+- doc/release.rst: what release 1.2 contains, and how releases 1.0 and 1.1 are rebuilt
 - runs/: the run table and the run records
 
 ## Open items
 
-signoff/pending holds no row. Further points, written down plainly:
+signoff/pending holds six rows: the three hand-off SDCs, the two figures
+of the record check, and the south strip's density (check_floorplan). Release
+1.2 is not cut until they are closed. Further points, written down plainly:
+
+- The trim stage (`make trim`, design specification, section 2.6) reached
+  reg_clk's arrival within 0.3 ps but not core_clk's, because each routed
+  trial also moved trunk nets of the junction tree that it had not touched,
+  by up to 0.13 ns at the mean. The final stage reads the repaired database
+  until it converges. Routing the trunk once and holding it, or the coarse
+  trim at the clock tree stage with only buffer masters after routing, is the
+  next attempt.
+- Release 1.2's record run and its release run (two clean builds, then
+  `make signoff SIGNOFF_FLAGS=--release`) have not been made. D10 was built
+  once, in this checkout's build folder, and not compared with a second
+  build.
+- Lever L3 (leaves sg13g2_buf_2, branch buffers sg13g2_buf_4) saved 2.09 mW
+  more at the clock tree stage but cost 0.21 ns of setup at global route
+  (runs/power.rst). The taps are still balanced with delay stages (127 in
+  D10), the trunk's wide rule still covers Metal4 and Metal5 only, the SRAM
+  clock advance is 0.866 to 1.219 ns in D10, and the reset still reaches its
+  flip-flops through chains of sg13g2_buf_1, as the points below give for
+  earlier runs.
 
 - The SRAM clock advance is 0.835 to 1.242 ns at the slow corner in R8
   against the target of about 0.8 ns, because the taps are balanced after
@@ -143,7 +176,7 @@ signoff/pending holds no row. Further points, written down plainly:
   width (measured on R6, not again on R8). Holding the trunk nets alone to
   Metal4 and Metal5, or widening them on every layer, was not tried. Clock
   nets are not routed ahead of the data nets.
-- The south strip is routed at 58.9% against the bound of 60%.
+- The south strip is routed at 60.11% in D10 against the bound of 60% (58.9% in R8), listed in signoff/pending.
 - The skew window between the clock pins is 0.110 ns early to 0.153 ns late
   in R8 (0.205 to 0.230 ns in R3); the early limit is a configuration
   register write in functional mode (doc/integration.rst, section 5.2).
@@ -170,8 +203,6 @@ signoff/pending holds no row. Further points, written down plainly:
 - Run saturation takes 21 to 33 s of the bench's 40 s on this machine,
   depending on the load, so the bench's time is close to its bar on a busy
   machine. The 1.1 cases add about 1 s.
-- The ECO's bench, probes and proof run in `make signoff` and by their own
-  targets, not in CI, which keeps the checks of release 1.0's sources.
 - Two mutants of the sign-off's draw survive and are held to be equivalent
   (doc/design_review.rst, section 3).
 - The front ends are assumed never to restart to an earlier window number
