@@ -203,10 +203,17 @@ drives one branch buffer beside it. Ungated branches get a stand-in buffer in
 the gate's place, so both kinds have the same depth. The junction tree pairs
 the taps by halves, and each edge longer than 600 um gets a repeater every
 600 um. The root, the junctions and their edges form the trunk, which is
-given a rule of 0.4 um width and 0.42 um spacing on Metal4 and Metal5. The
-clock nets are routed on Metal2 to Metal5, and in run R6 the router put about
-15.3 mm of the trunk's 16.9 mm on Metal2 and Metal3 at the default width, so
-the rule acts on a tenth of it only.
+given a rule of 0.4 um width and 0.42 um spacing on Metal4 and Metal5. In
+run R6, with every clock net routed on Metal2 to Metal5, the router put about
+15.3 mm of the trunk's 16.9 mm on Metal2 and Metal3 at the default width,
+where the rule acts on nothing, and a trunk net rerouted by a later stage
+could move between the layers (section 2.6). Since release 1.2 the global
+router holds the trunk nets to Metal4 and Metal5 (flow/trunk_layers.tcl): its
+clock layers apply to every clock net that clocks no register, so the other
+clock nets are marked as signal nets while it runs and marked back before a
+database is written. scripts/trunk_layers.py sums the routed trunk by layer;
+in build D11 after detailed routing, 16.7 mm of its 17.4 mm (96.2%) lay on
+Metal4 and Metal5.
 
 The taps are balanced at the tree stage on the placement estimate: a tap
 whose latest register is early by more than half a stage gets sg13g2_buf_2
@@ -287,46 +294,60 @@ The hand-off SDC adds the mean clock arrival of each clock at the slow corner
 to every port delay, to the ps (integration notes, section 7). The top holds
 the hand-off of release 1.0, whose means are 3.053 ns for core_clk and
 2.965 ns for reg_clk, so a rebuilt tree must land on them. The trim stage
-(flow/clock_trim.tcl, ``make trim``) runs on the repaired database, extracts
-it as the views do, and measures both means. It does not yet converge on
-core_clk (see below), so the final stage still reads the repaired database. It then moves them in trials, each
-routed and extracted again, with the knobs below.
+(flow/clock_trim.tcl) runs on the repaired database, extracts it as the views
+do, and measures both means. In trials it then changes the masters of clock
+buffers, and the final stage reads its database (5_3_trim.odb).
+
+A trial changes buffer masters only, each to one no wider than the buffer had
+at the start of the stage, so that no cell moves. The nets of the changed
+buffers lose their wires, and the detailed router routes them again on their
+global routes from the database; the global router does not run. The stage
+then extracts the database again, routes again any net whose extracted
+network leaves a pin apart (scripts/spef_opens.py), and measures. It runs up
+to four trials and ends when both means lie within 0.4 ps of their targets.
+Its report, 5_3_trim.txt, lists each trial with the timer's figure and the
+extracted one. The timer tries the masters on the last extraction before a
+trial is routed. Its knobs are the following.
 
 ==================  ===============================================  ============
 Knob                Action                                           Step
 ==================  ===============================================  ============
-Pin stages          up to three buffers between the clock pin and    90 to 140 ps
-                    the root buffer, sg13g2_buf_8, buf_2 or buf_4    each
-Root position       root buffer moved from the pin toward its loads  0.25 to 0.6
-                                                                     ps a um
-Branch masters      core_clk branch buffers from sg13g2_buf_8 to     +0.065 ps
-                    sg13g2_buf_4, on nets of up to 60 fF             each
-Leaf masters        core_clk leaves from sg13g2_buf_4 to             -0.008 ps
-                    sg13g2_buf_2, on nets of up to 45 fF             each
-Leaf masters        reg_clk leaves among sg13g2_buf_1, buf_2 and     some ps
-                    buf_4, the best mix of all leaves                each
+Trunk top           core_clk root buffer, first repeater and first   85 to 386 ps
+                    junction, which carry every sink, sg13g2_buf_8   (D11, route)
+                    or sg13g2_buf_4; no change of skew
+Branch masters      core_clk branch buffers from sg13g2_buf_8 to     up to +55 ps
+                    sg13g2_buf_4, lightest nets first, then          in all (D10)
+                    sg13g2_buf_2 on nets of up to 45 fF
+Leaf masters        core_clk leaves from sg13g2_buf_4 to             -7.3 ps in
+                    sg13g2_buf_2 on nets of up to 20 fF              all (D10)
+reg_clk mix         root buffer, the 20 stages of the delay chain    -6 to +93 ps
+                    and the leaves, one best mix of their masters    each
 ==================  ===============================================  ============
 
-The timer tries the branch and leaf masters on the extracted wires before
-the incremental routing session starts, because the global router reroutes
-every net of a cell that changes master within a session, even when the
-master changes back. A trial takes the masters only where they reach the
-target. Otherwise the root moves, or, where the move cannot absorb the need,
-the timer picks the stages and their masters and the root stays for that
-trial. Moves and stages aim 8 ps short of the target, and a later trial makes
-up the rest with the buffer masters. A move takes the slope of the last two
-trials with the same stages, since a stage in front of the root makes the
-move up to four times steeper than the port's driver does. sg13g2_buf_4 is
-the slowest stage, since sg13g2_buf_2 has the smaller input and delay at a
-light load. No leaf takes a master wider than
-the one that the clock stage gave it, so no neighbour moves. The first
-routing of a trim can move a trunk net as well, which shifted the core_clk
-mean by up to 0.1 ns in the trials of release 1.2, so the stage measures
-again after every trial and runs up to eight. It ends when both means lie
-within 0.4 ps of their targets. Its report, 5_3_trim.txt, lists each trial.
-On the database of release 1.2, reg_clk reached its target within 0.3 ps,
-and core_clk did not, because every routed trial also moved trunk nets of the
-junction tree that it had not touched, by up to 0.13 ns at the mean.
+core_clk takes the trunk top only where the branch and leaf masters cannot
+reach its target, and then the mix of it that puts the mean at the middle of
+what they can reach; the branches and leaves then take it the rest of the
+way, in batches whose size follows the step that the timer measured. reg_clk,
+with 68 registers, takes one mix of every choice, searched over the timer's
+shift of each buffer in steps of 10 fs. On light nets sg13g2_buf_1 and
+sg13g2_buf_2 are faster than sg13g2_buf_4, so the timer weighs every choice
+alone; a cell takes sg13g2_buf_1 only on a net of up to 20 fF and
+sg13g2_buf_2 on one of up to 45 fF.
+
+Two earlier forms of the stage did not converge, and each taught one of the
+rules above. The first moved the root buffer and put stages between the
+clock pin and the root, with an incremental global route in each trial; the
+global router then rerouted trunk nets that the trial had not touched, and
+on release 1.2's first database the mean missed the timer by up to 0.13 ns
+(runs/power.rst, section 4). The second changed masters only but still left
+the trunk on every layer: on build D10's repaired database its first trial
+(272 nets routed again) changed the extracted core_clk_junction_1_net from
+0.170 pF and 765 ohm to 0.115 pF and 542 ohm, and its second back to
+0.174 pF and 763 ohm, so the mean came 78 ps below and then 140 ps above
+the timer's figure. The trunk is therefore held to Metal4 and Metal5
+(section 2.5), and the open check follows every detailed route of the repair
+and trim stages: on build D11 the first repair round left 15 trunk nets with
+a gap in their wire, which the extraction had shown as no wire delay.
 
 3 Floorplan
 ===========
@@ -433,7 +454,10 @@ placement. In run R2 they took the east strip from 54.5% at placement (P4) to
 61.4% after routing. Global placement therefore holds the east strip to 50%
 with a partial blockage, which is removed before legalization because the
 detailed placer takes it for a full one. The routed density of P5 has not
-been measured.
+been measured. In release 1.2 the aligners' new clock gates and their
+branches took the south strip from 53.3% at placement to 60.11% routed in
+build D10, so global placement holds the south strip to 90% of its density
+with a second partial blockage. Build D11 placed it at 47.7%.
 
 The units came out of placement P5 as follows, judged by where their
 flip-flops stand.

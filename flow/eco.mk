@@ -3,7 +3,7 @@
 # ==============================================================================
 
 # The stage leaves the clock tree alone and reads no clock tree script.
-ECO_INPUTS := $(FLOW_RESULTS)/5_route.odb $(filter-out flow/clock_balance.tcl,$(STAGE_SCRIPTS)) flow/eco.tcl flow/reroute.tcl
+ECO_INPUTS := $(FLOW_RESULTS)/5_route.odb $(filter-out flow/clock_balance.tcl,$(STAGE_SCRIPTS)) flow/eco.tcl flow/reroute.tcl flow/trunk_layers.tcl scripts/spef_opens.py
 
 .PHONY: eco
 
@@ -19,12 +19,11 @@ $(FLOW_RESULTS)/5_2_eco.odb: $(FLOW_STAMPS)/eco.sha
 # Clock arrival trim
 # ------------------------------------------------------------------------------
 
-# The trim does not yet converge on core_clk (design specification, section
-# 2.6), so the final stage still reads the repaired database and make trim
-# runs the stage on its own.
+# Buffer masters put the mean clock arrivals on the hand-off's figures
+# (design specification, section 2.6). The final stage reads its database.
 
 TRIM_INPUTS := $(FLOW_RESULTS)/5_2_eco.odb $(filter-out flow/clock_balance.tcl,$(STAGE_SCRIPTS)) \
-               flow/clock_trim.tcl flow/reroute.tcl
+               flow/clock_trim.tcl flow/clock_mix.tcl flow/reroute.tcl scripts/spef_opens.py
 
 .PHONY: trim
 

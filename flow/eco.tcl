@@ -5,6 +5,7 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/setup.tcl
 source $flow_dir/report.tcl
+source $flow_dir/trunk_layers.tcl
 source $flow_dir/clock_report.tcl
 source $flow_dir/reroute.tcl
 set ::clock_tree_built 1
@@ -14,7 +15,7 @@ set block      [ord::get_db_block]
 set started    [clock seconds]
 set max_rounds 4
 
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+set held_clock_nets [hold_trunk_layers]
 
 # ------------------------------------------------------------------------------
 # Helpers
@@ -212,23 +213,21 @@ dict for {corner scale} $rc_spread {
     set_wire_rc -corner $corner -signal -resistance $resistance -capacitance $capacitance
 }
 
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_args [list \
+    -output_drc $reports_dir/5_2_eco_drc.rpt \
+    -drc_report_iter_step 10 \
+    -verbose 1]
+
 set tree_before [clock_tree]
 puts "eco: [rename_nets_apart] nets renamed apart from their instances"
-write_db $work_dir/5_2_eco_round0.odb
-set spef $work_dir/5_2_eco_round0.spef
-extract_copy $work_dir/5_2_eco_round0.odb $spef
+set spef [extract_routed 5_2_eco_round0]
 read_parasitics $spef
 set history [list [measure before]]
 
 # ------------------------------------------------------------------------------
 # Rounds
 # ------------------------------------------------------------------------------
-
-set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set route_args [list \
-    -output_drc $reports_dir/5_2_eco_drc.rpt \
-    -drc_report_iter_step 10 \
-    -verbose 1]
 
 # repair_design sizes its buffering by the placement estimate, which falls
 # short of the extracted capacitance on long routed nets, and leaves macro
@@ -399,10 +398,7 @@ while {$round < $max_rounds && ![is_clean [lindex $history end]]} {
     }
 
     # Parasitics of the round
-    rename_nets_apart
-    write_db $work_dir/5_2_eco_round$round.odb
-    set spef $work_dir/5_2_eco_round$round.spef
-    extract_copy $work_dir/5_2_eco_round$round.odb $spef
+    set spef [extract_routed 5_2_eco_round$round]
     read_parasitics $spef
     lappend history [measure round$round]
 }
@@ -474,4 +470,5 @@ puts $handle [format "%-28s %10.1f" "run time (min)" [expr {([clock seconds] - $
 close $handle
 puts [exec cat $reports_dir/5_2_eco.txt]
 
+release_trunk_layers $held_clock_nets
 write_db $results_dir/5_2_eco.odb

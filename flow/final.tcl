@@ -7,7 +7,7 @@ source $flow_dir/setup.tcl
 source $flow_dir/report.tcl
 source $flow_dir/clock_report.tcl
 set ::clock_tree_built 1
-load_stage $results_dir/5_2_eco.odb
+load_stage $results_dir/5_3_trim.odb
 
 # ------------------------------------------------------------------------------
 # Supplies

@@ -46,9 +46,9 @@ PLACE_INPUTS     := $(FLOW_RESULTS)/2_floorplan.odb $(SDC_FILES) $(DONT_USE_FILE
 STAGE_SCRIPTS    := $(SDC_FILES) $(DONT_USE_FILE) flow/setup.tcl flow/report.tcl flow/clock_report.tcl \
                     flow/clock_balance.tcl
 CTS_INPUTS       := $(FLOW_RESULTS)/3_place.odb $(STAGE_SCRIPTS) flow/cts.tcl flow/clock_tree.tcl flow/mirror.tcl
-GROUTE_INPUTS    := $(FLOW_RESULTS)/4_cts.odb $(STAGE_SCRIPTS) flow/global_route.tcl
+GROUTE_INPUTS    := $(FLOW_RESULTS)/4_cts.odb $(STAGE_SCRIPTS) flow/global_route.tcl flow/trunk_layers.tcl
 ROUTE_INPUTS     := $(FLOW_RESULTS)/5_1_grt.odb $(STAGE_SCRIPTS) flow/route.tcl
-FINAL_INPUTS     := $(FLOW_RESULTS)/5_2_eco.odb $(STAGE_SCRIPTS) flow/final.tcl
+FINAL_INPUTS     := $(FLOW_RESULTS)/5_3_trim.odb $(STAGE_SCRIPTS) flow/final.tcl
 
 # Synthesis reads only the top, files, include folders and defines of the
 # design file, so a change to the bench part of it does not start the flow.
@@ -184,7 +184,7 @@ $(FLOW_RESULTS)/reports/6_final.png: $(FLOW_WORK)/6_final.def scripts/layout_pic
 # A content fingerprint of each stage's database (scripts/fingerprint.py), for
 # comparing two builds: make fingerprints in each, then
 # make fingerprint-compare OTHER=<other build>/flow/fingerprints.
-FINGERPRINT_STAGES := 2_floorplan 3_place 4_cts 5_1_grt 5_route 5_2_eco 6_final
+FINGERPRINT_STAGES := 2_floorplan 3_place 4_cts 5_1_grt 5_route 5_2_eco 5_3_trim 6_final
 FINGERPRINTS       := $(FLOW_WORK)/fingerprints
 OTHER              ?=
 

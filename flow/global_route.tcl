@@ -5,6 +5,7 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/setup.tcl
 source $flow_dir/report.tcl
+source $flow_dir/trunk_layers.tcl
 source $flow_dir/clock_report.tcl
 source $flow_dir/clock_balance.tcl
 set ::clock_tree_built 1
@@ -16,7 +17,7 @@ set gates_before [register_gates]
 # Layers
 # ------------------------------------------------------------------------------
 
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+set held_clock_nets [hold_trunk_layers]
 
 # Metal2 carries most pin access and is reserved most heavily, which also
 # shortens detailed routing. With 0.5 on Metal3 and 0.15 on Metal5 the east
@@ -114,4 +115,5 @@ puts $handle "overflow $overflow"
 close $handle
 
 check_register_gates $gates_before
+release_trunk_layers $held_clock_nets
 write_db $results_dir/5_1_grt.odb

@@ -37,6 +37,23 @@ create_blockage -region [list [expr {$block_right + $halo}] [expr {$block_bottom
     $core_right [expr {$block_top + $halo}]] -max_density $east_strip_density
 
 # ------------------------------------------------------------------------------
+# South strip
+# ------------------------------------------------------------------------------
+
+# The strip under the SRAM block, along the whole south edge, holds the link
+# aligners and their deskew registers. Placed at 53.3%, it gained 6.8 points
+# from the tree, repair, hold buffers and diodes, and ended at 60.11% routed
+# in build D10, over the floorplan's bound of 60%. A partial blockage of 90
+# caps global placement there at 0.9 of the placer's density, 54% in place
+# of 60%, which takes the fullest bins down and leaves room for the cells
+# added after placement.
+set south_strip_density 90
+set core_left   [ord::dbu_to_microns [$core_box xMin]]
+set core_bottom [ord::dbu_to_microns [$core_box yMin]]
+create_blockage -region [list $core_left $core_bottom $core_right [expr {$block_bottom - $halo}]] \
+    -max_density $south_strip_density
+
+# ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
 

@@ -126,3 +126,43 @@ proc route_in_detail {} {
     error "detailed routing failed after $attempt attempts"
 }
 
+# Writes the database as $work_dir/TAG.odb, extracts it and returns the
+# SPEF. The detailed router can leave a gap in a net that it routes only in
+# part: after the first repair round of the release 1.2 build, 15 trunk nets
+# on the trunk rule had one (core_clk_root_net lost 97 um of Metal4), which
+# the extraction showed as a resistor network in two pieces and the timer as
+# no wire delay. scripts/spef_opens.py finds every net whose extracted
+# network leaves a pin apart. Those nets lose their wires and are routed
+# again, and the database is written and extracted again, up to three times.
+proc extract_routed {tag} {
+    global work_dir flow_dir
+    set checker [file join [file dirname $flow_dir] scripts spef_opens.py]
+    set block [ord::get_db_block]
+    for {set pass 0} {1} {incr pass} {
+        set name [expr {$pass == 0 ? $tag : "${tag}_reroute$pass"}]
+        rename_nets_apart
+        write_db $work_dir/$name.odb
+        set spef $work_dir/$name.spef
+        extract_copy $work_dir/$name.odb $spef
+        set report [exec python3 $checker $spef]
+        if {![regexp -line {^nets (\d+) open (\d+)$} $report -> nets count]} {
+            error "$checker gave no count for $spef"
+        }
+        if {$count == 0} { return $spef }
+        if {$pass == 3} {
+            error "$count nets of $spef still have a gap in their wire after three reroutes"
+        }
+        set open_nets {}
+        foreach {match net_name} [regexp -all -inline -line {^open (\S+)$} $report] {
+            set net [$block findNet $net_name]
+            if {$net eq "NULL"} {
+                error "$checker names a net $net_name that the database does not hold"
+            }
+            lappend open_nets $net
+        }
+        puts "extraction $name: $count nets with a gap in their wire are routed again: [join [lmap net $open_nets {$net getName}] { }]"
+        destroy_wires $open_nets
+        route_in_detail
+    }
+}
+
