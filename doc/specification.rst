@@ -349,6 +349,20 @@ the timer's figure. The trunk is therefore held to Metal4 and Metal5
 and trim stages: on build D11 the first repair round left 15 trunk nets with
 a gap in their wire, which the extraction had shown as no wire delay.
 
+On build D11 the stage reached reg_clk in three trials (2.96512 ns) and did
+not reach core_clk, which ended at 3.0376 ns, 15.4 ps early, so the
+hand-off SDCs differ from release 1.0's in the core_clk figures only. Its
+report is given in runs/power.rst, section 6. Each trial that changed the
+masters of the trunk top missed the timer by 10 to 18 ps, since the nets of
+those buffers, long trunk nets, are routed anew; in the third trial, with
+two trunk-top changes and 12 branch buffers, the miss was 9.6 ps. In the
+fourth the branch buffers had no reach left upward, because the first two
+trials had spent it against a trunk-top mix that came out low, and the stage
+judges the reach of the branches by a fixed figure (-6 to +50 ps) rather
+than by what is left. The detailed router also left gaps in 8 trunk nets
+after the first trial, which the open check routed again. These are the
+open points of the stage.
+
 3 Floorplan
 ===========
 

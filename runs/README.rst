@@ -34,6 +34,7 @@ R9     sign-off    +0.440    0         +0.039    0         0      853,797     ec
 A      global rte  +0.088    0         +0.031    0         \-     \-          power.rst
 B      global rte  -0.124    -0.211    +0.030    0         \-     \-          power.rst
 D10    sign-off    +0.530    0         +0.045    0         0      856,540     power.rst
+D11    sign-off    +0.474    0         -0.005    0         0      848,784     power.rst
 =====  ==========  ========  ========  ========  ========  =====  ==========  ===========================
 
 Hold is not judged before the clock tree, because the clocks are still ideal.
@@ -105,8 +106,20 @@ the final stage straight after the repair stage, with its views, judged by
 the record, both in signoff/pending) and the project's checks. Its hold is
 that of the sign-off at the fast corner, and its build was not repeated.
 
-The picture rda_ctb_layout.png is generated from D10's final database by
-``make runs-picture`` (scripts/layout_picture.py, then a resize). Release
+D11 is the flow of commit 441f1d8 (trunk held to Metal4 and Metal5, the
+open check, the trim stage in the final chain, the south strip blockage) run
+by ``make`` with FLOW_RESULTS and FLOW_WORK set to a scratch folder of this
+checkout's build folder, from synthesis to the views, at 8 threads. Its
+global route, repair and trim stages ran more than once while the flow was
+changed; the databases that it ends with are those of the commit's scripts.
+It was judged by ``signoff run signoff/rda_ctb.toml`` with build/rda_ctb
+linked to that folder (SIGNOFF FAIL on the hand-off SDCs and one hold
+endpoint at the fast corner, open on the record, all in signoff/pending) and
+by the project's checks, which all pass. Its hold is that of the sign-off at
+the fast corner, and its build was not repeated.
+
+The picture rda_ctb_layout.png is generated from D11's final database by the
+command of ``make runs-picture`` (scripts/layout_picture.py, then a resize). Release
 1.1's picture, from R9's ECO database, is in commit 007b0b1.
 runs/signoff.csv holds the main figures of R7 for rda_ctb and of E1 for
 rda_ctb_eco, written by their ``--record`` runs, which R8's and R9's release

@@ -252,3 +252,101 @@ clock_report at both corners, the scan shift simulation and the four-state
 check pass, and check_floorplan fails on the south strip at 60.11% routed
 against 60%. All of these are listed in signoff/pending. Release 1.2 is not
 cut.
+
+6 Build D11: trunk layers, south strip and the trim
+===================================================
+
+Build D11 is the flow of commit 441f1d8 in a scratch results folder of this
+checkout at 8 threads, from synthesis on (its first global route stage ran
+twice, with an aim that the stage no longer has). It differs from D10 in
+three places, each taken for a cause that D10 showed.
+
+* South strip. D10 placed the strip at 53.3% and routed it at 60.11%. A
+  partial blockage of 90 holds global placement there to 90% of the placer's
+  density; D11 placed it at 47.7% (design specification, section 3).
+* Trunk layers. The trim trials on D10's repaired database changed buffer
+  masters only and routed 272 nets again, yet core_clk_junction_1_net, which
+  the trial had not touched, went from 0.170 pF and 765 ohm to 0.115 pF and
+  542 ohm, and back in the next trial; the mean came 78 ps below and then
+  140 ps above the timer's figure. The trunk lay 16.5% on Metal4 and Metal5
+  (scripts/trunk_layers.py on D10's final database), the rest on Metal2 and
+  Metal3 at the default width. The global router now holds the 35 trunk nets
+  to Metal4 and Metal5: D11 had 96.2% of its 17.4 mm trunk there after
+  detailed routing.
+* Open check. With the trunk on the wide rule, the first repair round of D11
+  left 15 trunk nets with a gap in their wire (core_clk_root_net lacked
+  97 um of Metal4), which the extraction showed as a resistor network in two
+  pieces and the timer as no wire delay: the mean core_clk arrival read
+  2.556 ns against 2.762 ns on the routed database. Each detailed route of
+  the repair and trim stages is now followed by scripts/spef_opens.py on the
+  extraction, and the open nets are routed again.
+
+With the trunk on the wide rule the tree is faster: D11's mean core_clk
+arrival after routing was 2.762 ns, and 2.744 ns after the repair stage,
+against 3.053 ns for the hand-off. Its three top buffers, which carry every
+register, give coarse steps that keep the skew: on the routed database the
+timer put sg13g2_buf_4 on the root at +85 ps, on the first repeater at
++137 ps, on the first junction at +163 ps, and two or three of them at +221
+to +386 ps.
+
+The trim stage (design specification, section 2.6) then gave the following,
+from D11's 5_3_trim.txt; the timer's figure is that of the masters tried on
+the previous trial's extraction, and the mean that of the trial's own
+extraction.
+
+==========  ======  ===========  =========  ================
+Clock       Trial   Timer (ns)   Mean (ns)  Buffers changed
+==========  ======  ===========  =========  ================
+core_clk    0       \-           2.7438     0
+core_clk    1       3.0530       3.0632     403
+core_clk    2       3.0530       3.0706     518
+core_clk    3       3.0472       3.0376     14
+reg_clk     0       \-           2.8802     0
+reg_clk     1       2.9650       2.9558     8
+reg_clk     2       2.9650       2.9736     8
+reg_clk     3       2.9650       2.9651     3
+==========  ======  ===========  =========  ================
+
+reg_clk ended within 0.12 ps of its target, and core_clk 15.4 ps early: each
+trial that changed the masters of the trunk top (trials 1 to 3) missed the
+timer by 10 to 18 ps, since the long nets of those buffers are routed anew,
+and after the first trial the detailed router had left gaps in 8 trunk
+nets, which the open check routed again. The fourth trial found no branch
+buffer left to slow the tree. The hand-off SDCs of D11 therefore equal
+release 1.0's in their reg_clk figures and differ in core_clk's by 15 ps
+(3.038 against 3.053 ns); its LEF and pin tables are equal to release 1.0's.
+The stage ran 41 minutes.
+
+D11 was judged by ``signoff run signoff/rda_ctb.toml`` and the project's
+checks. The figures against D10 and R9 are given below.
+
+==========================  =========  =========  =========
+Figure                      R9         D10        D11
+==========================  =========  =========  =========
+Workload power              47.25 mW   38.56 mW   37.12 mW
+Clock                       15.29 mW   13.32 mW   11.90 mW
+Sequential                  21.20 mW   14.76 mW   14.73 mW
+Combinational               7.40 mW    7.12 mW    7.11 mW
+Macro                       3.37 mW    3.37 mW    3.37 mW
+Setup, slow corner          +0.440 ns  +0.530 ns  +0.474 ns
+Hold, fast corner           +0.039 ns  +0.045 ns  -0.005 ns
+core_clk skew, slow corner  0.578 ns   0.481 ns   0.477 ns
+Clock slew, typical         63.7 ps    66.6 ps    66.9 ps
+South strip, routed         \-         60.11%     52.91%
+==========================  =========  =========  =========
+
+The clock tree lost another 1.42 mW against D10, from the trunk on the wide
+rule and the smaller branch and trunk buffers that the trim chose, though
+the mean arrival rose from 2.951 to 3.038 ns. The sign-off of D11 fails on
+the hand-off SDCs (core_clk's figures) and on hold at the fast corner on one
+endpoint in each mode, banks[2].bank.write_data[44]_reg to the scan data
+input of reader.skid1_beat[67]_reg at -0.005 ns: the trim's three trials changed
+the masters of 403, 518 and 14 clock buffers after the repair stage had
+fixed hold, and no stage repairs it again. The record check is open on the power and on the count of excepted
+endpoints (12,952 against 12,948), which the RTL of release 1.2 changes.
+Every other group passes, DRC, LVS and the goals included, and so do all the
+project's checks (check_cells, hold_share 0.21%, clock_report at both
+corners, check_floorplan, scan shift, the four-state check). Release 1.2 is
+not cut. The next attempt takes the coarse trim before the repair stage, so
+that the repair sees the final tree, and judges the branches' reach by what
+is left.

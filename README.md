@@ -9,69 +9,70 @@ An AXI4-Lite port at half the core clock holds the enables, SYNC and the error
 counters. The block is built flat in IHP SG13G2 at 140 MHz from the approved
 cell list, with an L-shaped outline.
 
-![Routed layout, run D10](runs/rda_ctb_layout.png)
+![Routed layout, build D11](runs/rda_ctb_layout.png)
 
 Release 1.1 is the current release (commit 007b0b1, run R9). Release 1.2,
-which recovers power, is built and recorded but not yet released. Its RTL
-gates the aligners' SYNC search registers and loads their word registers only
+which recovers power, is built but not recorded or released. Its RTL gates
+the aligners' SYNC search registers and loads their word registers only
 with a word, which cuts the toggles at 1,728 deskew entries (design
 specification, section 2.3; runs/power.rst). The layout is rebuilt from
-synthesis on release 1.0's outline, pins, macro placement and power grid, and
-a new trim stage is to bring the mean clock arrivals back to those of
-release 1.0's hand-off SDC, so that the LEF, pin tables and hand-off SDCs stay
-equal to release 1.0's in every byte (design specification, section 2.6). It
-does not yet do so for core_clk.
+synthesis on release 1.0's outline, pins, macro placement and power grid. A
+trim stage after the repair stage changes clock buffer masters so that the
+mean clock arrivals come back to those of release 1.0's hand-off SDC, and
+with them the SDC itself (design specification, section 2.6); it reaches
+reg_clk but not yet core_clk.
 
-Build D10 (this checkout's build folder at the commit that records it, the final stage taken
-straight after the repair stage) meets the power goal and every target of
-the specification but one region density: 38.56 mW on the sign-off workload against 47.25 mW in release
-1.1, 18.4% less, of which the clock tree takes 13.32 mW (1.1: 15.29 mW). Its
-sign-off ends in SIGNOFF FAIL on two groups, both listed in signoff/pending.
-The hand-off SDCs differ from release 1.0's, because the mean clock arrivals
-come out at 2.951 ns (core_clk) and 2.920 ns (reg_clk) at the slow corner
-against 3.053 and 2.965 ns, and the trim stage that should restore them does
-not yet converge on core_clk (runs/power.rst, section 4). The record check
-fails on the power and on the count of excepted endpoints, which release 1.2
-changes by design and which its record run, not yet made, will renew. The
-project's checks pass on D10 but for the south strip, routed at 60.11%
-against 60%. Release 1.2 is therefore not cut.
+Build D11 (commit 441f1d8's flow, built in a scratch results folder of this
+checkout and judged by `signoff run signoff/rda_ctb.toml`) uses 37.12 mW on
+the sign-off workload against 47.25 mW in release 1.1, 21.4% less, of which
+the clock tree takes 11.90 mW (1.1: 15.29 mW). Against D10, the first build
+of this RTL, it holds the clock trunk to Metal4 and Metal5, routes again any
+net whose extraction shows a gap, and places the south strip lower, which
+is now routed at 52.91% (D10: 60.11%). Its sign-off ends in SIGNOFF FAIL on
+two groups, both listed in signoff/pending. The hand-off SDCs differ from
+release 1.0's in core_clk's figures only: its mean arrival came out at
+3.038 ns against 3.053 ns (reg_clk 2.965 ns, met). And one hold endpoint at
+the fast corner misses by 5 ps in all three modes, because the trim stage
+changes clock buffer masters after the repair stage has fixed hold. The
+record check fails on the power and on the count of excepted endpoints,
+which release 1.2 changes by design. Every project check passes on D11.
+Release 1.2 is therefore not cut.
 
 ## Targets and results
 
 The table gives each target of the specification against the figures of
-build D10 (release 1.2's RTL, not released), and of release 1.1's run R9
+build D11 (release 1.2's RTL, not released), and of release 1.1's run R9
 where they differ.
 
-| Target | Specification | D10 (1.2, not released) | R9 (release 1.1) |
+| Target | Specification | D11 (1.2, not released) | R9 (release 1.1) |
 |---|---|---|---|
-| Workload power, typical corner | goal of 1.2: <= 40.2 mW | 38.56 mW | 47.25 mW |
-| Clock tree power | none | 13.32 mW | 15.29 mW |
-| Core clock, setup at slow, 1.08 V, 125 C | 7.14 ns, WNS >= 0 | +0.530 ns | +0.440 ns |
-| Hold at slow and fast corners | >= 0 | +0.189 ns slow, +0.045 ns fast | +0.163 ns, +0.039 ns |
+| Workload power, typical corner | goal of 1.2: <= 40.2 mW | 37.12 mW | 47.25 mW |
+| Clock tree power | none | 11.90 mW | 15.29 mW |
+| Core clock, setup at slow, 1.08 V, 125 C | 7.14 ns, WNS >= 0 | +0.474 ns | +0.440 ns |
+| Hold at slow and fast corners | >= 0 | +0.052 ns slow, -0.005 ns fast (one endpoint, pending) | +0.163 ns, +0.039 ns |
 | Latency, last frame word to first beat | <= 14 cycles | 11 cycles | 11 cycles |
 | Cycles from first to last beat of a window | <= 512 | 512 | 512 |
 | Die area (bounding box of the L) | <= 3,148,000 um2 | 3,147,476 um2 (2135.04 x 1474.20 um) | same |
 | Utilization at floorplan | 52% | 52.35% | 52.2% (R8) |
-| Region densities | under 60% | south strip 60.11% routed, the others under 60% | 58.9% worst (R8) |
+| Region densities | under 60% | 54.77% worst routed (west lower leg); south strip 52.91% | 58.9% worst (R8) |
 | Cells | 31,000 planned | 36,902 after synthesis | 36,726 |
 | Scan chains | 8, within 5% | 8 of 962 to 963 flip-flops, shift simulation passes | same |
 | Off-list instances | none | none in the final database (check_cells) | none |
-| Hold buffers | under 8% of cell area | 0.24% | 0.27% |
-| Clock tree, slow corner | skew <= 0.8 ns, insertion <= 4.0 ns | 0.481 ns, 3.230 ns (clock_report) | 0.578 ns, 3.395 ns |
-| Clock slew, typical corner | <= 150 ps | 66.6 ps worst | 63.7 ps |
-| Port skew to the mean arrival | <= 0.5 ns | 0.255 ns | 0.302 ns |
-| Static IR drop | within 2% a rail | 0.078% worst rail (0.93 mV) | 0.080% |
+| Hold buffers | under 8% of cell area | 0.21% | 0.27% |
+| Clock tree, slow corner | skew <= 0.8 ns, insertion <= 4.0 ns | skew 0.477 ns (clock_report), mean arrival 3.038 ns | 0.578 ns, 3.395 ns |
+| Clock slew, typical corner | <= 150 ps | 66.9 ps worst | 63.7 ps |
+| Port skew to the mean arrival | <= 0.5 ns | 0.194 ns | 0.302 ns |
+| Static IR drop | within 2% a rail | 0.093% worst rail (1.12 mV) | 0.080% |
 | Fanout 8, slew, capacitance | Liberty and SDC limits | met | met |
 | DRC, LVS, antennas | clean | clean | clean |
 | Equivalence, gate-level simulation | pass | pass | pass |
 | Bench, coverage | every run passes, 90% lines and branches | 12 runs pass, 99.757% lines, 98.947% branches | 99.75%, 98.94% |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | same |
-| LEF, pin tables, hand-off SDCs | equal to release 1.0's | LEF and pin tables equal; SDCs differ in the mean arrivals | equal |
+| LEF, pin tables, hand-off SDCs | equal to release 1.0's | LEF and pin tables equal; SDCs differ in core_clk's mean arrival (3.038 against 3.053 ns) | equal |
 
-Setup at D10 is better than at R9, and no slack was given up for power. The
-worst setup path of D10 at the slow corner runs from the configuration
-register control_value[1998] to the enable of a clone of chip 3's packer map
-gate, at +0.530 ns.
+Setup at D11 is better than at R9, and no slack was given up for power. The
+worst hold path, at the fast corner, runs from banks[2].bank.write_data[44]
+to the scan data input of reader.skid1_beat[67], at -0.005 ns.
 
 ## RTL
 
@@ -116,6 +117,7 @@ shift simulation and the four-state check.
 | `make probes`, `make probe-faults` | The read path assertions over every bench run (in CI), and their planted faults (outside CI) |
 | `make fingerprints`, `make fingerprint-compare OTHER=...` | Content fingerprints of each stage's database, and their comparison with another build |
 | `make fingerprint-faults` | The fingerprint comparison on a moved cell and a removed wire |
+| `make spef-opens-faults` | The open check of the extraction (scripts/spef_opens.py) on a dropped resistor and an unreadable line |
 | `make handoff-compare` | Port slacks under the flow's and the hand-off SDC (doc/integration.rst, section 7) |
 | `make power-estimate STAGE=4_cts` | Workload power at the typical corner on a stage's database, before routing (runs/power.rst) |
 | `make arcs`, `make arcs-faults` | Timing model arcs against release 1.1's, and the compare on a model that lost an arc |
@@ -141,28 +143,36 @@ result in it is rebuilt from the committed files.
 
 ## Open items
 
-signoff/pending holds six rows: the three hand-off SDCs, the two figures
-of the record check, and the south strip's density (check_floorplan). Release
-1.2 is not cut until they are closed. Further points, written down plainly:
+signoff/pending holds eight rows: the three hand-off SDCs, the fast-corner
+hold of three modes on one endpoint, and the two figures of the record
+check. Release 1.2 is not cut until they are closed. Further points, written
+down plainly:
 
-- The trim stage (`make trim`, design specification, section 2.6) reached
-  reg_clk's arrival within 0.3 ps but not core_clk's, because each routed
-  trial also moved trunk nets of the junction tree that it had not touched,
-  by up to 0.13 ns at the mean. The final stage reads the repaired database
-  until it converges. Routing the trunk once and holding it, or the coarse
-  trim at the clock tree stage with only buffer masters after routing, is the
-  next attempt.
+- The trim stage (design specification, section 2.6) reached reg_clk's
+  arrival within 0.12 ps on D11 but left core_clk 15.4 ps early. Trials that
+  change the masters of the trunk top, whose nets are long trunk nets routed
+  anew, missed the timer's figure by 10 to 18 ps; the stage judges the
+  branches' reach by a fixed figure rather than by what is left, so its
+  fourth trial found nothing to change. The coarse part belongs before the
+  repair stage, which would then also repair the hold that the trim moves.
+- The detailed router, run on a routed database by the repair and trim
+  stages, left gaps in up to 15 trunk nets on the wide rule (D11). The open
+  check after each detailed route finds and reroutes them, but a stage that
+  does not route again cannot show it, and signoff's LVS is the only other
+  check that would.
+- The trunk lay 96.2% on Metal4 and Metal5 after D11's detailed route and
+  89.1% in its final database, since the reroutes of the open check and the
+  trim do not run the global router.
 - Release 1.2's record run and its release run (two clean builds, then
-  `make signoff SIGNOFF_FLAGS=--release`) have not been made. D10 was built
-  once, in this checkout's build folder, and not compared with a second
-  build.
+  `make signoff SIGNOFF_FLAGS=--release`) have not been made. D11 was built
+  once and not compared with a second build. views/ holds D11's timing
+  models, built from commit 441f1d8's flow.
 - Lever L3 (leaves sg13g2_buf_2, branch buffers sg13g2_buf_4) saved 2.09 mW
   more at the clock tree stage but cost 0.21 ns of setup at global route
-  (runs/power.rst). The taps are still balanced with delay stages (127 in
-  D10), the trunk's wide rule still covers Metal4 and Metal5 only, the SRAM
-  clock advance is 0.866 to 1.219 ns in D10, and the reset still reaches its
-  flip-flops through chains of sg13g2_buf_1, as the points below give for
-  earlier runs.
+  (runs/power.rst). The taps are still balanced with delay stages, the SRAM
+  clock advance was not measured again on D11, and the reset still reaches
+  its flip-flops through chains of sg13g2_buf_1, as the points below give
+  for earlier runs.
 
 - The SRAM clock advance is 0.835 to 1.242 ns at the slow corner in R8
   against the target of about 0.8 ns, because the taps are balanced after
@@ -171,12 +181,7 @@ of the record check, and the south strip's density (check_floorplan). Release
 - The taps are balanced with 137 delay stages (0.472 ns on the mean path at
   the slow corner in R8), because the junction tree over 30 taps is balanced
   by stage count only. The clock pins were not moved under the top junction.
-- The trunk's wide rule covers Metal4 and Metal5 only, and the router put
-  about 15.3 mm of the 16.9 mm of trunk on Metal2 and Metal3 at the default
-  width (measured on R6, not again on R8). Holding the trunk nets alone to
-  Metal4 and Metal5, or widening them on every layer, was not tried. Clock
-  nets are not routed ahead of the data nets.
-- The south strip is routed at 60.11% in D10 against the bound of 60% (58.9% in R8), listed in signoff/pending.
+- Clock nets are not routed ahead of the data nets.
 - The skew window between the clock pins is 0.110 ns early to 0.153 ns late
   in R8 (0.205 to 0.230 ns in R3); the early limit is a configuration
   register write in functional mode (doc/integration.rst, section 5.2).
