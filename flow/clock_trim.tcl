@@ -9,7 +9,26 @@ source $flow_dir/clock_report.tcl
 source $flow_dir/reroute.tcl
 source $flow_dir/clock_mix.tcl
 set ::clock_tree_built 1
-load_stage $results_dir/5_2_eco.odb
+
+# The trim runs twice. The coarse step, on the routed database ahead of the
+# repair stage, changes the buffers that carry every sink of a tree (their
+# long nets are routed again, and the timer's figure for them missed the
+# extracted one by 10 to 18 ps on build D11) and the branch buffers, so that
+# the repair stage sees the final tree and mends the hold that it moves. The
+# fine step, on the repaired database, changes branch and leaf buffers only,
+# whose short nets keep to the timer's figure.
+if {![info exists ::env(TRIM_STEP)] || $::env(TRIM_STEP) ni {coarse fine}} {
+    error "TRIM_STEP must be coarse or fine"
+}
+set step $::env(TRIM_STEP)
+if {$step eq "coarse"} {
+    set stage     5_2_coarse
+    set stage_odb 5_route.odb
+} else {
+    set stage     5_3_trim
+    set stage_odb 5_2_eco.odb
+}
+load_stage $results_dir/$stage_odb
 
 set block   [ord::get_db_block]
 set started [clock seconds]
@@ -32,8 +51,32 @@ set arrival_targets {core_clk 3.053 reg_clk 2.965}
 if {[info exists ::env(TRIM_TARGETS)]} {
     set arrival_targets $::env(TRIM_TARGETS)
 }
-set arrival_window  0.0004
-set max_trials      4
+set max_trials      [expr {$step eq "coarse" ? 4 : 5}]
+
+# The coarse step aims core_clk 4 ps short of its target and stops within
+# 3 ps of that aim, so that the fine step has branch buffers left to move it
+# either way after the repair stage. reg_clk is aimed at its target.
+set aims [dict create]
+if {$step eq "coarse"} {
+    set arrival_window 0.003
+    dict for {clock target} $arrival_targets {
+        dict set aims $clock [expr {$clock eq "core_clk" ? $target - 0.004 : $target}]
+    }
+} else {
+    set arrival_window 0.0004
+    set aims [dict create {*}$arrival_targets]
+}
+
+# In the coarse step the trunk top first takes the mix that puts the mean
+# this far below the aim, so that branch buffers bring it up to the aim and
+# remain on hand in both directions for the next trial.
+set trunk_below 0.015
+
+# In the fine step, a branch buffer whose registers capture a path with
+# less hold slack than this at the fast corner keeps its master, and so does
+# a leaf whose registers launch one: a smaller branch makes its registers
+# capture later, a smaller light leaf makes them launch earlier.
+set hold_guard 0.045
 
 # In the core_clk tree the branch buffers reach about 50 ps up: on build
 # D10's database, sg13g2_buf_4 in place of sg13g2_buf_8 on the 437 branch
@@ -49,19 +92,19 @@ set max_trials      4
 # sg13g2_buf_1 and sg13g2_buf_2 are faster than sg13g2_buf_4, and the
 # upstream load counts as much as the cell, so the timer weighs each cell
 # alone. A cell takes sg13g2_buf_1 on a net of up to 20 fF and sg13g2_buf_2
-# on one of up to 45 fF, and never a master wider than its own at the start
-# of the stage: a wider leaf that the legalizer had moved missed the timer's
-# figure by 10 ps.
+# on one of up to 45 fF, never a master wider than the one that routing gave
+# it, and a wider one than its present master only where the outline is
+# free: a wider leaf that the legalizer had moved missed the timer's figure
+# by 10 ps.
 set branch_load_max 0.045e-12
 set light_leaf_max  0.020e-12
 set leaf_limits     {sg13g2_buf_1 0.020e-12 sg13g2_buf_2 0.045e-12 sg13g2_buf_4 1.0 sg13g2_buf_8 1.0}
-set fine_reach      {-0.006 0.050}
 set small_tree      40
 set first_masters   [dict create]
 
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_args [list \
-    -output_drc $reports_dir/5_3_trim_drc.rpt \
+    -output_drc $reports_dir/${stage}_drc.rpt \
     -drc_report_iter_step 10 \
     -verbose 1]
 
@@ -70,23 +113,69 @@ set route_args [list \
 # ------------------------------------------------------------------------------
 
 proc measure_arrivals {tag} {
-    global work_dir arrival_targets
-    set spef [extract_routed 5_3_trim_$tag]
+    global work_dir arrival_targets stage
+    set spef [extract_routed ${stage}_$tag]
     read_parasitics $spef
     set ::trim_spef $spef
     set means [dict create]
     foreach clock [dict keys $arrival_targets] {
         dict set means $clock [mean_clock_arrival $clock slow]
     }
-    puts "clock trim $tag: $means"
+    set ::hold_slacks [list [sta::worst_slack -min -scene slow] [sta::worst_slack -min -scene fast]]
+    puts "clock trim $tag: $means, hold slow/fast $::hold_slacks"
     return $means
 }
 
 proc settled {means} {
-    foreach {clock target} $::arrival_targets {
-        if {abs([dict get $means $clock] - $target) > $::arrival_window} { return 0 }
+    dict for {clock aim} $::aims {
+        if {abs([dict get $means $clock] - $aim) > $::arrival_window} { return 0 }
     }
     return 1
+}
+
+# Clock cells between a register's clock pin and the port, from the
+# registers of the pins of each path with less hold slack than a margin at
+# the fast corner: {capture launch}, each a dict of cell names
+proc hold_critical_cells {margin} {
+    set capture [dict create]
+    set launch  [dict create]
+    set ends [find_timing_paths -path_delay min -scenes fast -slack_max $margin \
+        -group_path_count 100000 -endpoint_path_count 1]
+    foreach path_end $ends {
+        foreach {side point} [list capture endpoint launch startpoint] {
+            set pin [get_property $path_end $point]
+            set iterm [find_iterm [get_full_name $pin]]
+            if {$iterm eq "NULL"} continue
+            foreach name [clock_ancestors [$iterm getInst]] { dict set $side $name 1 }
+        }
+    }
+    puts "clock trim: [llength $ends] endpoints under $margin ns of hold at the fast corner,\
+        [dict size $capture] clock cells above their capture and [dict size $launch] above their launch"
+    return [list $capture $launch]
+}
+
+# Clock buffers and gates upstream of an instance's clock pin
+proc clock_ancestors {inst} {
+    set found {}
+    set net NULL
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            set net [$iterm getNet]
+        }
+    }
+    for {set depth 0} {$net ne "NULL" && $depth < 200} {incr depth} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|slgcp)_} [[$driver getMaster] getName]]} break
+        lappend found [$driver getName]
+        set net NULL
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} { set net [$iterm getNet] }
+        }
+    }
+    return $found
 }
 
 proc output_load {name} {
@@ -104,12 +193,48 @@ proc cell_choices {name} {
         dict set first_masters $name [clock_cell_master $name]
     }
     set width [[$db findMaster [dict get $first_masters $name]] getWidth]
+    set present [[$db findMaster [clock_cell_master $name]] getWidth]
     set load [output_load $name]
     set choices {}
     foreach {master limit} $leaf_limits {
-        if {$load <= $limit && [[$db findMaster $master] getWidth] <= $width} { lappend choices $master }
+        set wide [[$db findMaster $master] getWidth]
+        if {$load > $limit || $wide > $width} continue
+        if {$wide > $present && ![fits_wider $name $master]} continue
+        lappend choices $master
     }
     return $choices
+}
+
+# Placed cells of each row, by the row's lower edge, as {xMin xMax name}
+# triples, built once a trial after the fillers are removed
+proc row_cells {} {
+    global row_map
+    set row_map [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "NONE"} continue
+        set box [$inst getBBox]
+        dict lappend row_map [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+    }
+}
+
+# A cell that this step made smaller goes back to a wider master only where
+# that master's outline overlaps no other cell, so that nothing moves.
+proc fits_wider {name master} {
+    global row_map
+    set inst [[ord::get_db_block] findInst $name]
+    set current [[$inst getMaster] getName]
+    replace_cell $name $master
+    set box [$inst getBBox]
+    set left [$box xMin]
+    set right [$box xMax]
+    set row [$box yMin]
+    replace_cell $name $current
+    if {![dict exists $row_map $row]} { return 0 }
+    foreach cell [dict get $row_map $row] {
+        lassign $cell low high other
+        if {$other ne $name && $low < $right && $high > $left} { return 0 }
+    }
+    return 1
 }
 
 # Puts the first COUNT candidates of a list on their new masters and the
@@ -126,34 +251,66 @@ proc apply_count {list_name applied_name count} {
     }
 }
 
-# Large tree: branch buffers go to sg13g2_buf_4 in batches, or back to
-# sg13g2_buf_8, until the timer puts the mean within a tenth of the window.
-# To go down further, leaves go from sg13g2_buf_4 to sg13g2_buf_2.
-proc batch_trim {clock target} {
-    global branch_load_max light_leaf_max
+# Large tree. Upward, branch buffers go from sg13g2_buf_8 to sg13g2_buf_4,
+# lightest nets first in the coarse step and heaviest in the fine one, then to sg13g2_buf_2 where the load allows, and
+# light leaves that this step made smaller go back. Downward, branch
+# buffers that this step made smaller go back first, then light leaves go
+# from sg13g2_buf_4 to sg13g2_buf_2. The count of candidates that puts the
+# mean on the aim is found by bisection on the timer. Cells named in the
+# dicts up_kept and down_kept keep their masters for that direction.
+proc batch_trim {clock target {up_kept {}} {down_kept {}}} {
+    global branch_load_max light_leaf_max first_masters
     set start [mean_clock_arrival $clock slow]
     set need [expr {$target - $start}]
     set candidates {}
+    set branches [lsort -real -index 1 [lmap name [clock_tree_cells $clock clock_branch_*] {
+        list $name [output_load $name]}]]
+    set leaves [clock_tree_cells $clock clock_leaf_*]
+    # The fine step takes the heaviest branch nets first, each worth up to
+    # about 0.2 ps, so that few nets are routed again.
+    set up_branches [expr {$::step eq "fine" ? [lreverse $branches] : $branches}]
     if {$need > 0} {
-        # Lightest branch nets first: sg13g2_buf_4 on every branch, then
-        # sg13g2_buf_2 where its load allows
-        set branches [lsort -real -index 1 [lmap name [clock_tree_cells $clock clock_branch_*] {
-            list $name [output_load $name]}]]
-        foreach pair $branches {
+        foreach pair $up_branches {
             lassign $pair name load
+            if {[dict exists $up_kept $name]} continue
             if {[clock_cell_master $name] eq "sg13g2_buf_8"} {
                 lappend candidates [list $name sg13g2_buf_8 sg13g2_buf_4]
             }
         }
-        foreach pair $branches {
+        foreach pair $up_branches {
             lassign $pair name load
+            if {[dict exists $up_kept $name]} continue
             if {$load <= $branch_load_max && [clock_cell_master $name] in {sg13g2_buf_8 sg13g2_buf_4}} {
                 lappend candidates [list $name sg13g2_buf_4 sg13g2_buf_2]
             }
         }
+        foreach name $leaves {
+            if {[dict exists $up_kept $name]} continue
+            if {[clock_cell_master $name] eq "sg13g2_buf_2" && [dict get $first_masters $name] eq "sg13g2_buf_4"
+                && [fits_wider $name sg13g2_buf_4]} {
+                lappend candidates [list $name sg13g2_buf_2 sg13g2_buf_4]
+            }
+        }
     }
     if {$need < 0} {
-        foreach name [clock_tree_cells $clock clock_leaf_*] {
+        foreach pair [lreverse $branches] {
+            lassign $pair name load
+            if {[dict exists $down_kept $name]} continue
+            if {[clock_cell_master $name] eq "sg13g2_buf_2" && [dict get $first_masters $name] ne "sg13g2_buf_2"
+                && [fits_wider $name sg13g2_buf_4]} {
+                lappend candidates [list $name sg13g2_buf_2 sg13g2_buf_4]
+            }
+        }
+        foreach pair [lreverse $branches] {
+            lassign $pair name load
+            if {[dict exists $down_kept $name]} continue
+            if {[clock_cell_master $name] in {sg13g2_buf_4 sg13g2_buf_2}
+                && [dict get $first_masters $name] eq "sg13g2_buf_8" && [fits_wider $name sg13g2_buf_8]} {
+                lappend candidates [list $name sg13g2_buf_4 sg13g2_buf_8]
+            }
+        }
+        foreach name $leaves {
+            if {[dict exists $down_kept $name]} continue
             if {[clock_cell_master $name] eq "sg13g2_buf_4" && [output_load $name] <= $light_leaf_max
                 && "sg13g2_buf_2" in [cell_choices $name]} {
                 lappend candidates [list $name sg13g2_buf_4 sg13g2_buf_2]
@@ -169,6 +326,8 @@ proc batch_trim {clock target} {
     set high [llength $candidates]
     apply_count candidates applied $high
     set high_mean [mean_clock_arrival $clock slow]
+    puts [format "clock trim: %s all %d candidates, timer mean %.4f ns from %.4f ns" $clock \
+        [llength $candidates] $high_mean $start]
     if {$sign * ($high_mean - $target) < 0} {
         return [lmap pick $candidates {list [lindex $pick 0] [lindex $pick 2]}]
     }
@@ -206,34 +365,48 @@ proc trunk_top {clock} {
     return $names
 }
 
-# Masters that put the mean on its target by the timer, as {name master}
-# pairs of the buffers that changed, which are left changed. The buffers
-# that carry every sink give the coarse steps: where the branch and leaf
-# masters cannot reach the target, they take the mix that puts the mean
-# at the middle of what those can reach, without changing the skew. The
-# 68 registers of reg_clk take one mix of every choice.
-proc trim_plan {clock target} {
-    global small_tree arrival_window fine_reach
+# Masters that put the mean on its aim by the timer, as {name master} pairs
+# of the buffers that changed, which are left changed. The 68 registers of
+# reg_clk take one mix of every choice: in the coarse step the trunk top,
+# delay stages and leaves, in the fine step the same without the root. In
+# the large tree of core_clk, the coarse step tries branch and leaf buffers
+# alone first; where they cannot reach the aim, the trunk top takes the mix
+# that puts the mean trunk_below under it, and branch buffers then bring it
+# up. The fine step moves branch and leaf buffers only, and keeps those
+# above hold-critical registers.
+proc trim_plan {clock aim} {
+    global small_tree arrival_window step trunk_below hold_guard
     set leaves [clock_tree_cells $clock clock_leaf_*]
-    set names [concat [trunk_top $clock] [clock_tree_cells $clock ${clock}_delay_*] $leaves \
+    set top [trunk_top $clock]
+    set names [concat $top [clock_tree_cells $clock ${clock}_delay_*] $leaves \
                       [clock_tree_cells $clock clock_branch_*]]
     set masters [dict create]
     foreach name $names { dict set masters $name [clock_cell_master $name] }
     if {[llength $leaves] <= $small_tree} {
         set choices [dict create]
-        foreach name [concat [trunk_top $clock] [clock_tree_cells $clock ${clock}_delay_*] $leaves] {
+        set mixed [concat $top [clock_tree_cells $clock ${clock}_delay_*] $leaves]
+        if {$step eq "fine"} {
+            set mixed [lsearch -all -inline -exact -not $mixed ${clock}_root]
+        }
+        foreach name [lsort -unique $mixed] {
             dict set choices $name [cell_choices $name]
         }
-        mix_masters $clock $target $choices 0.00001
+        mix_masters $clock $aim $choices 0.00001
+    } elseif {$step eq "fine"} {
+        lassign [hold_critical_cells $hold_guard] capture launch
+        batch_trim $clock $aim $capture $launch
     } else {
-        lassign $fine_reach down up
-        set need [expr {$target - [mean_clock_arrival $clock slow]}]
-        if {$need < $down || $need > $up} {
+        batch_trim $clock $aim
+        set mean [mean_clock_arrival $clock slow]
+        if {abs($mean - $aim) > $arrival_window / 3.0} {
+            puts [format "clock trim: %s branch and leaf buffers reach %.4f ns of %.4f ns, the trunk top moves" \
+                $clock $mean $aim]
+            restore_masters [lmap {name master} $masters {list $name $master}]
             set choices [dict create]
-            foreach name [trunk_top $clock] { dict set choices $name [cell_choices $name] }
-            mix_masters $clock [expr {$target - ($down + $up) / 2}] $choices 0.0001
+            foreach name $top { dict set choices $name [cell_choices $name] }
+            mix_masters $clock [expr {$aim - $trunk_below}] $choices 0.0001
+            batch_trim $clock $aim
         }
-        batch_trim $clock $target
     }
     set plan {}
     dict for {name master} $masters {
@@ -248,6 +421,24 @@ proc trim_plan {clock target} {
 
 set samples [dict create]
 set means [measure_arrivals trial0]
+set hold_history [list [list 0 {*}$hold_slacks]]
+# Each clock cell keeps the master that routing gave it as a property of the
+# instance, written by the coarse step and carried through the repair stage,
+# so that the fine step may put a branch that the coarse step made smaller
+# back on its first master where the outline is still free.
+foreach clock [dict keys $arrival_targets] {
+    foreach name [clock_tree_cells $clock *] {
+        set inst [$block findInst $name]
+        set property [odb::dbStringProperty_find $inst trim_first_master]
+        if {$property eq "NULL"} {
+            if {$step eq "fine"} {
+                error "clock cell $name has no trim_first_master property: the coarse step did not run on it"
+            }
+            set property [odb::dbStringProperty_create $inst trim_first_master [clock_cell_master $name]]
+        }
+        dict set first_masters $name [$property getValue]
+    }
+}
 foreach clock [dict keys $arrival_targets] {
     dict set samples $clock [list [list 0 [dict get $means $clock] {} 0]]
 }
@@ -263,11 +454,12 @@ while {$trial < $max_trials && ![settled $means]} {
     # routing runs here, since an incremental session rerouted trunk nets
     # that the trim had not touched.
     remove_fillers
+    row_cells
     set plans [dict create]
     set timers [dict create]
-    foreach {clock target} $arrival_targets {
-        if {abs([dict get $means $clock] - $target) <= $arrival_window} continue
-        set plan [trim_plan $clock $target]
+    dict for {clock aim} $aims {
+        if {abs([dict get $means $clock] - $aim) <= $arrival_window} continue
+        set plan [trim_plan $clock $aim]
         dict set timers $clock [mean_clock_arrival $clock slow]
         puts [format "clock trim %d: %s %d buffers to re-master, timer mean %.4f ns" $trial $clock \
             [llength $plan] [dict get $timers $clock]]
@@ -304,6 +496,7 @@ while {$trial < $max_trials && ![settled $means]} {
     }
 
     set means [measure_arrivals trial$trial]
+    lappend hold_history [list $trial {*}$hold_slacks]
     foreach clock [dict keys $arrival_targets] {
         set timer [expr {[dict exists $timers $clock] ? [dict get $timers $clock] : ""}]
         set count [expr {[dict exists $plans $clock] ? [llength [dict get $plans $clock]] : 0}]
@@ -316,18 +509,18 @@ while {$trial < $max_trials && ![settled $means]} {
 # ------------------------------------------------------------------------------
 
 check_placement -verbose
-check_antennas -report_file $reports_dir/5_3_trim_antennas.txt
+check_antennas -report_file $reports_dir/${stage}_antennas.txt
 if {![design_is_routed]} {
     error "the design has unrouted nets"
 }
 set markers 0
-if {[file exists $reports_dir/5_3_trim_drc.rpt]} {
-    set handle [open $reports_dir/5_3_trim_drc.rpt]
+if {[file exists $reports_dir/${stage}_drc.rpt]} {
+    set handle [open $reports_dir/${stage}_drc.rpt]
     set markers [regexp -all -line {^\s*violation type:} [read $handle]]
     close $handle
 }
 if {$markers > 0} {
-    error "detailed routing left $markers markers, see $reports_dir/5_3_trim_drc.rpt"
+    error "detailed routing left $markers markers, see $reports_dir/${stage}_drc.rpt"
 }
 global_connect
 check_supplies
@@ -336,23 +529,30 @@ check_supplies
 # Reports
 # ------------------------------------------------------------------------------
 
-report_stage 5_3_trim
-report_sram_advance 5_3_trim
+report_stage $stage
+report_sram_advance $stage
 
-set handle [open $reports_dir/5_3_trim.txt w]
-puts $handle [format "%-10s %8s %6s %10s %10s %10s" clock target trial "timer (ns)" "mean (ns)" "buffers"]
+set handle [open $reports_dir/$stage.txt w]
+puts $handle "clock arrival trim, $step step"
+puts $handle ""
+puts $handle [format "%-10s %8s %8s %6s %10s %10s %10s" clock target aim trial "timer (ns)" "mean (ns)" "buffers"]
 foreach {clock target} $arrival_targets {
     foreach sample [dict get $samples $clock] {
         lassign $sample index mean timer count
-        puts $handle [format "%-10s %8.3f %6d %10s %10.4f %10d" $clock $target $index \
+        puts $handle [format "%-10s %8.3f %8.3f %6d %10s %10.4f %10d" $clock $target [dict get $aims $clock] $index \
             [expr {$timer eq "" ? "-" : [format %.4f $timer]}] $mean $count]
     }
+}
+puts $handle ""
+puts $handle [format "%-10s %14s %14s" trial "hold slow (ns)" "hold fast (ns)"]
+foreach sample $hold_history {
+    puts $handle [format "%-10d %14.3f %14.3f" {*}[lmap value $sample {expr {$value}}]]
 }
 puts $handle ""
 puts $handle [format "%-28s %s" "arrivals met" [expr {[settled $means] ? "yes" : "no"}]]
 puts $handle [format "%-28s %d" "router markers" $markers]
 puts $handle [format "%-28s %.1f" "run time (min)" [expr {([clock seconds] - $started) / 60.0}]]
 close $handle
-puts [exec cat $reports_dir/5_3_trim.txt]
+puts [exec cat $reports_dir/$stage.txt]
 
-write_db $results_dir/5_3_trim.odb
+write_db $results_dir/$stage.odb

@@ -2,8 +2,29 @@
 # eco.mk : repair and reroute stage after detailed routing
 # ==============================================================================
 
+# Clock arrival trim, coarse step: buffer masters of the routed tree bring
+# the mean clock arrivals near the hand-off's figures ahead of the repair
+# stage (design specification, section 2.6).
+TRIM_SCRIPTS := $(filter-out flow/clock_balance.tcl,$(STAGE_SCRIPTS)) \
+                flow/clock_trim.tcl flow/clock_mix.tcl flow/reroute.tcl scripts/spef_opens.py
+COARSE_INPUTS := $(FLOW_RESULTS)/5_route.odb $(TRIM_SCRIPTS)
+
+.PHONY: coarse
+
+coarse: $(FLOW_RESULTS)/5_2_coarse.odb
+
+$(FLOW_STAMPS)/coarse.sha: $(COARSE_INPUTS) FLOW_FORCE
+	$(call flow_stamp,$(COARSE_INPUTS))
+
+$(FLOW_RESULTS)/5_2_coarse.odb: $(FLOW_STAMPS)/coarse.sha
+	$(call flow_run,env TRIM_STEP=coarse openroad -no_splash -exit flow/clock_trim.tcl,5_2_coarse)
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
 # The stage leaves the clock tree alone and reads no clock tree script.
-ECO_INPUTS := $(FLOW_RESULTS)/5_route.odb $(filter-out flow/clock_balance.tcl,$(STAGE_SCRIPTS)) flow/eco.tcl flow/reroute.tcl flow/trunk_layers.tcl scripts/spef_opens.py
+ECO_INPUTS := $(FLOW_RESULTS)/5_2_coarse.odb $(filter-out flow/clock_balance.tcl,$(STAGE_SCRIPTS)) flow/eco.tcl flow/reroute.tcl flow/trunk_layers.tcl scripts/spef_opens.py
 
 .PHONY: eco
 
@@ -16,14 +37,13 @@ $(FLOW_RESULTS)/5_2_eco.odb: $(FLOW_STAMPS)/eco.sha
 	$(call flow_run,openroad -no_splash -exit flow/eco.tcl,5_2_eco)
 
 # ------------------------------------------------------------------------------
-# Clock arrival trim
+# Clock arrival trim, fine step
 # ------------------------------------------------------------------------------
 
-# Buffer masters put the mean clock arrivals on the hand-off's figures
-# (design specification, section 2.6). The final stage reads its database.
+# Branch and leaf buffer masters put the mean clock arrivals on the
+# hand-off's figures after the repair. The final stage reads its database.
 
-TRIM_INPUTS := $(FLOW_RESULTS)/5_2_eco.odb $(filter-out flow/clock_balance.tcl,$(STAGE_SCRIPTS)) \
-               flow/clock_trim.tcl flow/clock_mix.tcl flow/reroute.tcl scripts/spef_opens.py
+TRIM_INPUTS := $(FLOW_RESULTS)/5_2_eco.odb $(TRIM_SCRIPTS)
 
 .PHONY: trim
 
@@ -33,4 +53,4 @@ $(FLOW_STAMPS)/trim.sha: $(TRIM_INPUTS) FLOW_FORCE
 	$(call flow_stamp,$(TRIM_INPUTS))
 
 $(FLOW_RESULTS)/5_3_trim.odb: $(FLOW_STAMPS)/trim.sha
-	$(call flow_run,openroad -no_splash -exit flow/clock_trim.tcl,5_3_trim)
+	$(call flow_run,env TRIM_STEP=fine openroad -no_splash -exit flow/clock_trim.tcl,5_3_trim)

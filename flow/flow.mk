@@ -184,7 +184,7 @@ $(FLOW_RESULTS)/reports/6_final.png: $(FLOW_WORK)/6_final.def scripts/layout_pic
 # A content fingerprint of each stage's database (scripts/fingerprint.py), for
 # comparing two builds: make fingerprints in each, then
 # make fingerprint-compare OTHER=<other build>/flow/fingerprints.
-FINGERPRINT_STAGES := 2_floorplan 3_place 4_cts 5_1_grt 5_route 5_2_eco 5_3_trim 6_final
+FINGERPRINT_STAGES := 2_floorplan 3_place 4_cts 5_1_grt 5_route 5_2_coarse 5_2_eco 5_3_trim 6_final
 FINGERPRINTS       := $(FLOW_WORK)/fingerprints
 OTHER              ?=
 
