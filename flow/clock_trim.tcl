@@ -369,11 +369,11 @@ proc trunk_top {clock} {
 # of the buffers that changed, which are left changed. The 68 registers of
 # reg_clk take one mix of every choice: in the coarse step the trunk top,
 # delay stages and leaves, in the fine step the same without the root. In
-# the large tree of core_clk, the coarse step tries branch and leaf buffers
-# alone first; where they cannot reach the aim, the trunk top takes the mix
-# that puts the mean trunk_below under it, and branch buffers then bring it
-# up. The fine step moves branch and leaf buffers only, and keeps those
-# above hold-critical registers.
+# the large tree of core_clk, each step tries branch and leaf buffers alone
+# first; where they cannot reach the aim, the trunk top takes the mix that
+# puts the mean trunk_below under it, and branch buffers then bring it up.
+# The trunk top moves every register alike, so it moves no hold slack. The
+# fine step keeps the branch and leaf buffers above hold-critical registers.
 proc trim_plan {clock aim} {
     global small_tree arrival_window step trunk_below hold_guard
     set leaves [clock_tree_cells $clock clock_leaf_*]
@@ -392,11 +392,10 @@ proc trim_plan {clock aim} {
             dict set choices $name [cell_choices $name]
         }
         mix_masters $clock $aim $choices 0.00001
-    } elseif {$step eq "fine"} {
-        lassign [hold_critical_cells $hold_guard] capture launch
-        batch_trim $clock $aim $capture $launch
     } else {
-        batch_trim $clock $aim
+        set kept {{} {}}
+        if {$step eq "fine"} { set kept [hold_critical_cells $hold_guard] }
+        batch_trim $clock $aim {*}$kept
         set mean [mean_clock_arrival $clock slow]
         if {abs($mean - $aim) > $arrival_window / 3.0} {
             puts [format "clock trim: %s branch and leaf buffers reach %.4f ns of %.4f ns, the trunk top moves" \
@@ -405,7 +404,7 @@ proc trim_plan {clock aim} {
             set choices [dict create]
             foreach name $top { dict set choices $name [cell_choices $name] }
             mix_masters $clock [expr {$aim - $trunk_below}] $choices 0.0001
-            batch_trim $clock $aim
+            batch_trim $clock $aim {*}$kept
         }
     }
     set plan {}
@@ -471,11 +470,9 @@ while {$trial < $max_trials && ![settled $means]} {
     }
 
     set nets {}
-    dict for {clock plan} $plans {
-        foreach pick $plan {
-            foreach iterm [[$block findInst [lindex $pick 0]] getITerms] {
-                if {[$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
-            }
+    foreach pick [concat {*}[dict values $plans]] {
+        foreach iterm [[$block findInst [lindex $pick 0]] getITerms] {
+            if {[$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
         }
     }
     check_placement -verbose

@@ -103,15 +103,33 @@ proc find_iterm {name} {
 # After an ECO the router can stop on a pin without an access point
 # (DRT-1231) of a net that was not touched. That net loses its wires too,
 # and the routing is run again.
+#
+# On a routed database, the detailed router takes apart wires of trunk nets
+# on the trunk rule and leaves gaps in them. On build D12's routed database
+# a detailed route with no change left 17 of the 35 trunk nets with a gap
+# (scripts/spef_opens.py). After 60 branch buffers had changed master it
+# left 17 with the trunk nets set dont_touch, and none with the rule taken
+# off the trunk nets that have wires for the route and put back after it. The trunk
+# nets that have no wire keep the rule, so that a trunk net routed again is
+# routed on it.
 proc route_in_detail {} {
     global route_args
     set block [ord::get_db_block]
     set report [lindex $route_args [expr {[lsearch $route_args -output_drc] + 1}]]
     for {set attempt 0} {$attempt < 3} {incr attempt} {
         file delete -force $report
+        set lifted {}
+        foreach net [$block getNets] {
+            set rule [$net getNonDefaultRule]
+            if {$rule eq "NULL" || [$net getWire] eq "NULL"} continue
+            $net setNonDefaultRule NULL
+            lappend lifted $net $rule
+        }
         utl::teeStringBegin
         set failed [catch {detailed_route {*}$route_args} message]
         set log [utl::teeStringEnd]
+        foreach {net rule} $lifted { $net setNonDefaultRule $rule }
+        puts "detailed route: the trunk rule was off [expr {[llength $lifted] / 2}] routed trunk nets"
         if {!$failed} return
         set nets {}
         foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
