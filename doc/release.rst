@@ -163,4 +163,4 @@ make rules, patches, configuration and views left the repository. The generic
 ECO scripts stay in eco/. Release 1.2, which recovers power, is not yet
 released. Its state is given in the README and in runs/power.rst. It keeps
 release 1.0's abstract, pin tables and hand-off SDCs, which views/ now holds
-together with the timing models of build D11 (commit 441f1d8's flow).
+together with the timing models of build D12s (runs/README.rst).

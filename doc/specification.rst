@@ -293,21 +293,32 @@ depth by one level (0.35 ns) and the wire by 0.17 ns, which makes up the
 The hand-off SDC adds the mean clock arrival of each clock at the slow corner
 to every port delay, to the ps (integration notes, section 7). The top holds
 the hand-off of release 1.0, whose means are 3.053 ns for core_clk and
-2.965 ns for reg_clk, so a rebuilt tree must land on them. The trim stage
-(flow/clock_trim.tcl) runs on the repaired database, extracts it as the views
-do, and measures both means. In trials it then changes the masters of clock
-buffers, and the final stage reads its database (5_3_trim.odb).
+2.965 ns for reg_clk, so a rebuilt tree must land on them. The trim
+(flow/clock_trim.tcl) runs in two steps around the repair stage:
 
-A trial changes buffer masters only, each to one no wider than the buffer had
-at the start of the stage, so that no cell moves. The nets of the changed
-buffers lose their wires, and the detailed router routes them again on their
-global routes from the database; the global router does not run. The stage
-then extracts the database again, routes again any net whose extracted
-network leaves a pin apart (scripts/spef_opens.py), and measures. It runs up
-to four trials and ends when both means lie within 0.4 ps of their targets.
-Its report, 5_3_trim.txt, lists each trial with the timer's figure and the
-extracted one. The timer tries the masters on the last extraction before a
-trial is routed. Its knobs are the following.
+* The coarse step (stage 5_2_coarse) runs on the routed database, ahead of
+  the repair stage, which therefore sees the final tree and repairs the hold
+  that the trim moves. It aims core_clk 4 ps short of its target and reg_clk
+  at its target, and stops within 3 ps of the aims.
+* The fine step (stage 5_3_trim) runs on the repaired database and stops
+  when both means lie within 0.4 ps of their targets. The final stage reads
+  its database.
+
+Each step extracts the database as the views do and measures both means.
+In trials it then changes the masters of clock buffers. A trial changes
+buffer masters only, so that no cell moves: a buffer never takes a master
+wider than the one that routing gave it (kept as the instance property
+trim_first_master from the coarse step on), and a wider one than its present
+master only where the wider outline overlaps no other cell. The nets of the
+changed buffers lose their wires, and the detailed router routes them again
+on their guides from the database. The step then extracts the database
+again, routes again any net whose extracted network leaves a pin apart
+(scripts/spef_opens.py), and measures. The coarse step runs up to four
+trials and the fine step five. Their reports, 5_2_coarse.txt and
+5_3_trim.txt, list each trial with the timer's figure, the extracted one and
+the worst hold slack at the slow and fast corners. The timer tries the
+masters on the last extraction before a trial is routed. Its knobs are the
+following.
 
 ==================  ===============================================  ============
 Knob                Action                                           Step
@@ -315,27 +326,45 @@ Knob                Action                                           Step
 Trunk top           core_clk root buffer, first repeater and first   85 to 386 ps
                     junction, which carry every sink, sg13g2_buf_8   (D11, route)
                     or sg13g2_buf_4; no change of skew
-Branch masters      core_clk branch buffers from sg13g2_buf_8 to     up to +55 ps
-                    sg13g2_buf_4, lightest nets first, then          in all (D10)
-                    sg13g2_buf_2 on nets of up to 45 fF
+Branch masters      core_clk branch buffers from sg13g2_buf_8 to     up to +52 ps
+                    sg13g2_buf_4, then sg13g2_buf_2 on nets of up    in all (D12,
+                    to 45 fF, or back to their first master          route)
 Leaf masters        core_clk leaves from sg13g2_buf_4 to             -7.3 ps in
-                    sg13g2_buf_2 on nets of up to 20 fF              all (D10)
-reg_clk mix         root buffer, the 20 stages of the delay chain    -6 to +93 ps
-                    and the leaves, one best mix of their masters    each
+                    sg13g2_buf_2 on nets of up to 20 fF, or back     all (D10)
+reg_clk mix         root buffer (coarse step only), the 20 stages    -6 to +93 ps
+                    of the delay chain and the leaves, one best mix  each
+                    of their masters
 ==================  ===============================================  ============
 
-core_clk takes the trunk top only where the branch and leaf masters cannot
-reach its target, and then the mix of it that puts the mean at the middle of
-what they can reach; the branches and leaves then take it the rest of the
-way, in batches whose size follows the step that the timer measured. reg_clk,
-with 68 registers, takes one mix of every choice, searched over the timer's
-shift of each buffer in steps of 10 fs. On light nets sg13g2_buf_1 and
-sg13g2_buf_2 are faster than sg13g2_buf_4, so the timer weighs every choice
-alone; a cell takes sg13g2_buf_1 only on a net of up to 20 fF and
-sg13g2_buf_2 on one of up to 45 fF.
+For core_clk, each step first tries the branch and leaf masters alone: the
+candidates are put on the timer all at once, and where they reach the aim,
+the count that meets it is found by bisection. Upward, the coarse step takes
+the lightest branch nets first and the fine step the heaviest, each worth up
+to about 0.2 ps, so that few nets are routed again; downward, branches that
+the step made smaller go back first, then light leaves. Where the branches
+and leaves cannot reach the aim, the trunk top takes the mix of its masters
+that puts the mean 15 ps under the aim, and the branches then bring it up.
+A trunk-top change moves every register alike and moves no hold slack. In
+the fine step a branch buffer whose registers capture a path with less than
+45 ps of hold slack at the fast corner keeps its master, and so does a leaf
+whose registers launch one. reg_clk, with 68 registers, takes one mix of
+every choice, searched over the timer's shift of each buffer in steps of
+10 fs. On light nets sg13g2_buf_1 and sg13g2_buf_2 are faster than
+sg13g2_buf_4, so the timer weighs every choice alone; a cell takes
+sg13g2_buf_1 only on a net of up to 20 fF and sg13g2_buf_2 on one of up to
+45 fF.
 
-Two earlier forms of the stage did not converge, and each taught one of the
-rules above. The first moved the root buffer and put stages between the
+The repair stage holds the nets that it changes to Metal2 and Metal3 in its
+incremental global route (flow/trunk_layers.tcl), so that their detailed
+routes stay off the trunk layers. The trim's trials run no global route, and
+the nets that they route again keep the guides of the route stage; an
+incremental global route around a trial, tried on build D12, rerouted no net
+(GRT-0009, 0 nets: a new master and a pin connected again did not mark the
+net for it), and in the next trial the detailed router stopped on guides
+that it had left unconnected (DRT-0218), so it was taken out.
+
+Three earlier forms of the stage did not converge, and each taught one of
+the rules above. The first moved the root buffer and put stages between the
 clock pin and the root, with an incremental global route in each trial; the
 global router then rerouted trunk nets that the trial had not touched, and
 on release 1.2's first database the mean missed the timer by up to 0.13 ns
@@ -346,22 +375,24 @@ the trunk on every layer: on build D10's repaired database its first trial
 0.174 pF and 763 ohm, so the mean came 78 ps below and then 140 ps above
 the timer's figure. The trunk is therefore held to Metal4 and Metal5
 (section 2.5), and the open check follows every detailed route of the repair
-and trim stages: on build D11 the first repair round left 15 trunk nets with
-a gap in their wire, which the extraction had shown as no wire delay.
+and trim stages. The third, on build D11, ran after the repair stage only:
+its trunk-top trials missed the timer by 10 to 18 ps, core_clk ended 15 ps
+early, and its branch changes cost one hold endpoint 5 ps at the fast
+corner, which no stage repaired (runs/power.rst, section 6).
 
-On build D11 the stage reached reg_clk in three trials (2.96512 ns) and did
-not reach core_clk, which ended at 3.0376 ns, 15.4 ps early, so the
-hand-off SDCs differ from release 1.0's in the core_clk figures only. Its
-report is given in runs/power.rst, section 6. Each trial that changed the
-masters of the trunk top missed the timer by 10 to 18 ps, since the nets of
-those buffers, long trunk nets, are routed anew; in the third trial, with
-two trunk-top changes and 12 branch buffers, the miss was 9.6 ps. In the
-fourth the branch buffers had no reach left upward, because the first two
-trials had spent it against a trunk-top mix that came out low, and the stage
-judges the reach of the branches by a fixed figure (-6 to +50 ps) rather
-than by what is left. The detailed router also left gaps in 8 trunk nets
-after the first trial, which the open check routed again. These are the
-open points of the stage.
+On build D12 (runs/power.rst, section 7) the coarse step ended with
+core_clk at 3.0452 ns, 3.8 ps short of its aim, with no branch buffer left
+to slow the tree, and reg_clk at 2.9684 ns; its first trial, which changed
+two trunk-top buffers, missed the timer by 17.9 ps, its second, with branch
+buffers only, by 1.6 ps. The repair stage after it moved the means by tens
+of ps without changing a clock cell, because every detailed route on a
+routed database changes trunk wires: with the trunk rule on, the router
+takes trunk wires apart to mend spacing faults that it finds in its own
+trunk and leaves gaps (17 of 35 trunk nets after a route with no change at
+all), and with the rule off, as flow/reroute.tcl now sets it for each
+detailed route of the repair and trim stages, it rewires them at the
+default width (+139 ps on core_clk over one repair stage). The trim has not
+yet reached the hand-off's figures; these are its open points.
 
 3 Floorplan
 ===========

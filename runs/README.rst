@@ -35,6 +35,8 @@ A      global rte  +0.088    0         +0.031    0         \-     \-          po
 B      global rte  -0.124    -0.211    +0.030    0         \-     \-          power.rst
 D10    sign-off    +0.530    0         +0.045    0         0      856,540     power.rst
 D11    sign-off    +0.474    0         -0.005    0         0      848,784     power.rst
+D12    repair      +0.483    0         +0.016    0         \-     \-          power.rst
+D12s   sign-off    +0.532    0         +0.028    0         0      848,858     power.rst
 =====  ==========  ========  ========  ========  ========  =====  ==========  ===========================
 
 Hold is not judged before the clock tree, because the clocks are still ideal.
@@ -118,7 +120,22 @@ endpoint at the fast corner, open on the record, all in signoff/pending) and
 by the project's checks, which all pass. Its hold is that of the sign-off at
 the fast corner, and its build was not repeated.
 
-The picture rda_ctb_layout.png is generated from D11's final database by the
+D12 is a clean clone of this repository with an empty build folder, built by
+``make route`` at commit a96f3d2 and continued by ``make final`` at commit
+f3690ba (with make's -o for the global route and route databases, whose
+stage inputs did not change between the two) through the coarse trim step
+and the repair stage, at 8 threads. Its fine trim step was stopped after its
+first plan. Its figures are the repair stage's own, on its extraction.
+D12s is a scratch results folder of this checkout whose stages up to routing
+equal D12's (scripts/fingerprint.py on both), whose coarse database is the
+last trial database of a coarse step of commit 0650e97's code (that run
+stopped on an edit of its script before it wrote the stage's database), and
+whose repair, fine trim, final and view stages ran with f3690ba's scripts
+(the repair and trim stages at 6 threads). It was judged by ``signoff run
+signoff/rda_ctb.toml`` with build/rda_ctb linked to that folder and by the
+project's checks (runs/power.rst, section 7). Neither build was repeated.
+
+The picture rda_ctb_layout.png is generated from D12s's final database by the
 command of ``make runs-picture`` (scripts/layout_picture.py, then a resize). Release
 1.1's picture, from R9's ECO database, is in commit 007b0b1.
 runs/signoff.csv holds the main figures of R7 for rda_ctb and of E1 for

@@ -350,3 +350,190 @@ corners, check_floorplan, scan shift, the four-state check). Release 1.2 is
 not cut. The next attempt takes the coarse trim before the repair stage, so
 that the repair sees the final tree, and judges the branches' reach by what
 is left.
+
+7 Build D12: the trim in two steps
+==================================
+
+Build D12 takes the coarse part of the trim ahead of the repair stage, as
+section 6 proposed, and looks for the cause of the trim's misses. It was
+built in two folders from the same route: D12 proper, a clean clone of this
+repository with an empty build folder, built by make to the routed database
+at commit a96f3d2 and from there on at commit f3690ba (the stages up to
+routing read no file that changed between the two); and a scratch results
+folder of this checkout, whose stages up to routing equal D12's at every
+fingerprint (scripts/fingerprint.py: floorplan, placement, clock tree,
+global route and route all equal), on which the later stages were tried
+first. Both ran at 8 threads, except the scratch folder's last repair and
+trim stages (6 threads).
+
+7.1 The trim in two steps
+-------------------------
+
+The coarse step (5_2_coarse) runs on the routed database and the fine step
+(5_3_trim) on the repaired one (design specification, section 2.6). On the
+routed database of D12 the branch and leaf masters alone reached 52 ps
+(2.7623 to 2.8141 ns on the timer), so the first trial took the trunk top
+(+248 ps on the timer) and 545 branch buffers. D12's coarse step gave the
+following (5_2_coarse.txt).
+
+==========  ======  ===========  =========  ================
+Clock       Trial   Timer (ns)   Mean (ns)  Buffers changed
+==========  ======  ===========  =========  ================
+core_clk    0       \-           2.7623     0
+core_clk    1       3.0489       3.0310     545
+core_clk    2       3.0436       3.0452     383
+core_clk    3       3.0452       3.0452     1
+core_clk    4       3.0452       3.0452     0
+reg_clk     0       \-           2.8724     0
+reg_clk     1       2.9650       2.9500     11
+reg_clk     2       2.9650       2.9742     8
+reg_clk     3       2.9650       2.9695     3
+reg_clk     4       2.9650       2.9684     4
+==========  ======  ===========  =========  ================
+
+core_clk's aim was 3.049 ns. The first trial, which changed the masters of
+two trunk-top buffers, came out 17.9 ps under the timer; the second, with
+branch buffers only, 1.6 ps over it. After it no branch buffer was left to
+slow the tree, and no mix of the trunk top came nearer, so the step ended
+3.8 ps short of its aim. reg_clk's trials missed the timer by -15 to
++9 ps, also in trials with three or four changes. The step ran 52 minutes.
+
+7.2 Trunk nets taken apart by the detailed router
+-------------------------------------------------
+
+In the scratch folder's first coarse step (the same code without the
+change of section 7.3), the open check after the first trial found 12 trunk
+nets with a gap in their wire, none of which the trial had touched, and the
+first repair round 8 more, core_clk_root_net among them. The repair stage
+then moved the mean core_clk arrival from 3.0498 to 3.0014 ns (-48 ps)
+without changing a clock cell. Four runs of the detailed router on D12's
+routed database (a script outside the flow, 60 branch buffers to
+sg13g2_buf_4 unless said otherwise, then the extraction and
+scripts/spef_opens.py) show the cause.
+
+==================================================  =====================
+Run                                                 Trunk nets with a gap
+==================================================  =====================
+No change at all, detailed route only                17 of 35
+60 branch buffers, trunk nets set dont_touch         17 of 35
+60 branch buffers, trunk rule off the routed trunk   0
+nets during the route, put back after it
+==================================================  =====================
+
+With no change at all, the router found 29 spacing faults on Metal4 and
+Metal5 in the trunk it had itself routed, took the trunk wires apart to
+mend them, and left 17 nets open. flow/reroute.tcl now takes the trunk rule
+off every trunk net that has a wire for each detailed route of the repair
+and trim stages, and puts it back after it; trunk nets without a wire, which
+are to be routed anew, keep the rule. With the rule off, the router
+rewires the trunk where it mends a fault, at the default width: in the run
+above the extracted capacitance of two junction nets fell from 0.0525 to
+0.0504 pF.
+
+7.3 The repair stage with the rule off
+--------------------------------------
+
+With the rule off the trunk, no detailed route of D12 or of the scratch
+folder left an open net, but the repair stage rewired the trunk far more.
+On the scratch folder's coarse database (3.0498 ns core_clk, 2.9664 ns
+reg_clk), the repair stage left the means at 3.1885 ns (+139 ps) and
+3.0487 ns (+82 ps), with setup at +0.568 ns and hold at +0.049 ns at the
+fast corner. Its first round's detailed route started from 2,976 shorts on
+Metal4 and 2,341 on Metal5 (444 and 919 with the rule on). The fine step
+could then no longer bring reg_clk back, since it leaves reg_clk's root
+alone, and its branch buffers reached 3.0505 ns for core_clk after a
+trunk-top change.
+
+An attempt to hold the nets that the repair stage changes to Metal2 and
+Metal3 in its incremental global route, so that their detailed routes keep
+off the trunk, gave more shorts on Metal4 and Metal5 in the first round, and
+was stopped; an incremental global route around each trim trial rerouted no
+net and broke the next trial's guides (DRT-0218).
+
+D12 itself, with the rule off in every detailed route from its coarse step
+on, gave the same picture: its repair stage ended after one round (setup
++0.483 ns, hold +0.016 ns at the fast corner, 206 buffers added, 14.7 min)
+and moved the means from 3.0452 to 3.1913 ns (+146 ps) for core_clk and
+from 2.9684 to 3.0060 ns (+37.6 ps) for reg_clk. Its fine step was stopped
+after its first plan, since the scratch folder had shown where it ends.
+
+The scratch folder's fine step (D12s below: its coarse database is that of
+the scratch folder's first coarse step, which the same code as D12's gave
+before the rule came off, and its repair and fine steps ran with the rule
+off) gave the following (5_3_trim.txt).
+
+==========  ======  ===========  =========  ================
+Clock       Trial   Timer (ns)   Mean (ns)  Buffers changed
+==========  ======  ===========  =========  ================
+core_clk    0       \-           3.1885     0
+core_clk    1       3.0505       3.0266     165
+core_clk    2       3.0267       3.0180     1
+core_clk    3       3.0423       3.0494     2
+core_clk    4       3.0494       3.0434     0
+core_clk    5       3.0434       3.0434     0
+reg_clk     0       \-           3.0487     0
+reg_clk     1       2.9736       2.9953     26
+reg_clk     2       2.9891       2.9883     1
+reg_clk     3       2.9878       2.9909     1
+reg_clk     4       2.9906       2.9883     1
+reg_clk     5       2.9878       2.9909     1
+==========  ======  ===========  =========  ================
+
+The first trial, with a trunk-top change, came out 24 ps under the timer;
+in the fourth, which changed no core_clk buffer, the mean core_clk arrival
+still moved by -6 ps, since the detailed route of two reg_clk nets rewired
+trunk wires. reg_clk, whose root the fine step leaves alone, could not come
+below 2.988 ns. Hold at the fast corner stayed at +0.025 to +0.028 ns
+through the trials: the guard kept 37 capture and 48 launch cells above 8
+hold-critical endpoints after the first trial. The SRAM clock advance at the
+slow corner was 1.069 to 1.323 ns (5_3_trim_sram_clock.txt).
+
+D12s was judged by ``signoff run signoff/rda_ctb.toml`` and the project's
+checks. Its figures against D11 are given below.
+
+==========================  =========  =========
+Figure                      D11        D12s
+==========================  =========  =========
+Workload power              37.12 mW   37.14 mW
+Clock                       11.90 mW   11.93 mW
+Sequential                  14.73 mW   14.74 mW
+Combinational               7.11 mW    7.11 mW
+Macro                       3.37 mW    3.37 mW
+Setup, slow corner          +0.474 ns  +0.532 ns
+Hold, fast corner           -0.005 ns  +0.028 ns
+core_clk skew, slow corner  0.477 ns   0.501 ns
+Clock slew, typical         66.9 ps    83.9 ps
+Port skew                   0.194 ns   0.171 ns
+Mean arrival, core_clk      3.038 ns   3.043 ns
+Mean arrival, reg_clk       2.965 ns   2.991 ns
+Hold buffers                0.21%      0.24%
+South strip, routed         52.91%     52.94%
+==========================  =========  =========
+
+The sign-off of D12s ends in SIGNOFF FAIL on the hand-off SDCs (both
+clocks' mean arrivals, 10 and 26 ps off) and, under slack, only on the
+three pending rows of D11's hold miss, which no longer fails: hold passes
+in every mode and corner. The record check is open on the power and the
+count of excepted endpoints (12,952). Every other group passes, DRC, LVS,
+equivalence, gate-level simulation, the bench, coverage, mutants and the
+power goal included, and so do the project's checks (check_cells,
+hold_share 0.24%, clock_report at both corners, check_floorplan, the scan
+shift simulation and the four-state check). The clock slew rose from 66.9
+to 83.9 ps, which fits trunk wires rewired at the default width. views/
+takes D12s's timing models. Release 1.2 is not cut.
+
+7.4 What limits the trim
+------------------------
+
+Every detailed route on a routed database changes trunk wires, with the rule
+on by taking them apart and with it off by rewiring them, and the repair
+stage's detailed routes, which touch about a thousand nets, move the mean
+arrivals by tens of ps. A trim that ends on the hand-off's figure to 0.4 ps
+therefore needs a last step whose detailed route leaves the trunk alone,
+and knobs fine enough to correct whatever the repair stage left: the trunk
+top's steps are 27 to 85 ps apart, and the branch buffers, which move the
+mean in steps of 0.05 to 0.2 ps, reach about 52 ps in all and only upward
+once spent. The next attempt holds the trunk nets' wires fixed during the
+repair and trim stages' detailed routes (as special wiring, which the router
+routes around), and adds the second level of junctions to the trunk-top
+knob.

@@ -9,7 +9,7 @@ An AXI4-Lite port at half the core clock holds the enables, SYNC and the error
 counters. The block is built flat in IHP SG13G2 at 140 MHz from the approved
 cell list, with an L-shaped outline.
 
-![Routed layout, build D11](runs/rda_ctb_layout.png)
+![Routed layout, build D12s](runs/rda_ctb_layout.png)
 
 Release 1.1 is the current release (commit 007b0b1, run R9). Release 1.2,
 which recovers power, is built but not recorded or released. Its RTL gates
@@ -17,10 +17,10 @@ the aligners' SYNC search registers and loads their word registers only
 with a word, which cuts the toggles at 1,728 deskew entries (design
 specification, section 2.3; runs/power.rst). The layout is rebuilt from
 synthesis on release 1.0's outline, pins, macro placement and power grid. A
-trim stage after the repair stage changes clock buffer masters so that the
-mean clock arrivals come back to those of release 1.0's hand-off SDC, and
-with them the SDC itself (design specification, section 2.6); it reaches
-reg_clk but not yet core_clk.
+trim in two steps, around the repair stage, changes clock buffer masters so
+that the mean clock arrivals come back to those of release 1.0's hand-off
+SDC, and with them the SDC itself (design specification, section 2.6); it
+has not yet reached them.
 
 Build D11 (commit 441f1d8's flow, built in a scratch results folder of this
 checkout and judged by `signoff run signoff/rda_ctb.toml`) uses 37.12 mW on
@@ -36,7 +36,23 @@ the fast corner misses by 5 ps in all three modes, because the trim stage
 changes clock buffer masters after the repair stage has fixed hold. The
 record check fails on the power and on the count of excepted endpoints,
 which release 1.2 changes by design. Every project check passes on D11.
-Release 1.2 is therefore not cut.
+
+Build D12 (commits 0650e97 and f3690ba, runs/power.rst, section 7) moved the
+coarse part of the trim ahead of the repair stage and found why the trim
+does not converge: every detailed route on a routed database changes trunk
+wires. With the trunk rule on, the router takes apart trunk wires to mend
+spacing faults in its own trunk and leaves gaps (17 of 35 trunk nets after a
+route with no change at all); with the rule off during the route, as the
+flow now sets it, it rewires them at the default width. The repair stage
+therefore moved the mean core_clk arrival by -48 ps with the rule on and
+by +139 to +146 ps with it off, without changing a clock cell. Its scratch build D12s, judged by
+`signoff run signoff/rda_ctb.toml`, uses 37.14 mW (clock tree 11.93 mW),
+meets setup (+0.532 ns) and hold (+0.028 ns at the fast corner), and passes
+every project check; its sign-off fails on the hand-off SDCs, whose mean
+arrivals came out at 3.043 ns (core_clk) and 2.991 ns (reg_clk) against
+3.053 and 2.965 ns, and on three pending rows of D11's hold miss that no
+longer fails, and is open on the record. Release 1.2 is
+therefore not cut.
 
 ## Targets and results
 
@@ -72,7 +88,11 @@ where they differ.
 
 Setup at D11 is better than at R9, and no slack was given up for power. The
 worst hold path, at the fast corner, runs from banks[2].bank.write_data[44]
-to the scan data input of reader.skid1_beat[67], at -0.005 ns.
+to the scan data input of reader.skid1_beat[67], at -0.005 ns. On D12s
+(runs/power.rst, section 7), where the repair stage ran after the coarse
+trim, hold is +0.028 ns at the fast corner and setup +0.532 ns; its other
+figures are within a few per cent of D11's (37.14 mW), except the clock
+slew, 83.9 ps.
 
 ## RTL
 
@@ -143,34 +163,41 @@ result in it is rebuilt from the committed files.
 
 ## Open items
 
-signoff/pending holds eight rows: the three hand-off SDCs, the fast-corner
-hold of three modes on one endpoint, and the two figures of the record
-check. Release 1.2 is not cut until they are closed. Further points, written
+signoff/pending holds five rows, with D12s's figures: the three hand-off
+SDCs and the two figures of the record check. D11's hold miss no longer
+fails on D12s, and its rows are gone. Release 1.2 is not cut until they are closed. Further points, written
 down plainly:
 
-- The trim stage (design specification, section 2.6) reached reg_clk's
-  arrival within 0.12 ps on D11 but left core_clk 15.4 ps early. Trials that
-  change the masters of the trunk top, whose nets are long trunk nets routed
-  anew, missed the timer's figure by 10 to 18 ps; the stage judges the
-  branches' reach by a fixed figure rather than by what is left, so its
-  fourth trial found nothing to change. The coarse part belongs before the
-  repair stage, which would then also repair the hold that the trim moves.
-- The detailed router, run on a routed database by the repair and trim
-  stages, left gaps in up to 15 trunk nets on the wide rule (D11). The open
-  check after each detailed route finds and reroutes them, but a stage that
-  does not route again cannot show it, and signoff's LVS is the only other
-  check that would.
+- The trim (design specification, section 2.6) reached reg_clk's arrival
+  within 0.12 ps on D11 but left core_clk 15.4 ps early; on D12 neither
+  clock reached its figure. Every detailed route on a routed database
+  changes trunk wires (runs/power.rst, section 7): with the trunk rule on,
+  the router leaves gaps in trunk wires that it takes apart (17 of 35 nets
+  after a route with no change), which the open check routes again; with
+  the rule off, as the flow now sets it for the repair and trim stages, it
+  rewires them at the default width. The repair stage then moved the mean
+  core_clk arrival by -48 ps or by +139 to +146 ps. The trunk top's steps (27 to
+  85 ps apart) are too coarse for what the branch buffers leave, and
+  reg_clk's mixes missed the timer by up to 22 ps. The next attempt holds the
+  trunk wires fixed during those routes and adds the second junction level
+  to the trunk-top knob.
+- An incremental global route that held the repair stage's nets to Metal2
+  and Metal3 gave more shorts on Metal4 and Metal5, and one around each trim
+  trial rerouted no net and broke the next trial's guides (DRT-0218); both
+  were taken out again (runs/power.rst, section 7.3).
 - The trunk lay 96.2% on Metal4 and Metal5 after D11's detailed route and
   89.1% in its final database, since the reroutes of the open check and the
-  trim do not run the global router.
+  trim do not run the global router. With the rule off during the later
+  routes, parts of the trunk are rewired at the default width; D12's share
+  at the wide width was not measured.
 - Release 1.2's record run and its release run (two clean builds, then
-  `make signoff SIGNOFF_FLAGS=--release`) have not been made. D11 was built
-  once and not compared with a second build. views/ holds D11's timing
-  models, built from commit 441f1d8's flow.
+  `make signoff SIGNOFF_FLAGS=--release`) have not been made. views/ holds
+  D12s's timing models (runs/README.rst says how D12s was built).
 - Lever L3 (leaves sg13g2_buf_2, branch buffers sg13g2_buf_4) saved 2.09 mW
   more at the clock tree stage but cost 0.21 ns of setup at global route
   (runs/power.rst). The taps are still balanced with delay stages, the SRAM
-  clock advance was not measured again on D11, and the reset still reaches
+  clock advance is 1.069 to 1.323 ns at the slow corner on D12s
+  (5_3_trim_sram_clock.txt), and the reset still reaches
   its flip-flops through chains of sg13g2_buf_1, as the points below give
   for earlier runs.
 
