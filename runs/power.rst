@@ -406,7 +406,7 @@ change of section 7.3), the open check after the first trial found 12 trunk
 nets with a gap in their wire, none of which the trial had touched, and the
 first repair round 8 more, core_clk_root_net among them. The repair stage
 then moved the mean core_clk arrival from 3.0498 to 3.0014 ns (-48 ps)
-without changing a clock cell. Four runs of the detailed router on D12's
+without changing a clock cell. Three runs of the detailed router on D12's
 routed database (a script outside the flow, 60 branch buffers to
 sg13g2_buf_4 unless said otherwise, then the extraction and
 scripts/spef_opens.py) show the cause.
