@@ -103,10 +103,17 @@ module bank_reader (
   logic [3:0] lost_now;
   logic       stop_now;
 
+  // A front end never returns to an earlier window number, so a close of
+  // a window at or before the last started one in modulo-2^16 order closes
+  // a window that the reader has started or emitted: it is late.
+  logic [15:0] window_ahead [CHIPS];
+
   always_comb begin
     for (int c = 0; c < CHIPS; c++) begin
-      takeback[c] = close_valid[c] & held[c];
-      late[c]     = close_valid[c] & last_valid & (closed_window[c] == last_window);
+      window_ahead[c] = closed_window[c] - last_window;
+      takeback[c]     = close_valid[c] & held[c];
+      late[c]         = close_valid[c] & last_valid
+                      & ((window_ahead[c] == 16'd0) | window_ahead[c][15]);
     end
   end
 
@@ -132,6 +139,7 @@ module bank_reader (
   logic [15:0] first_close_window;
   logic [15:0] target_window;
   logic [3:0]  has_target;
+  logic [3:0]  waiting_takeback;
 
   assign old_pending = held & ~started & ~close_valid;
 
@@ -214,9 +222,16 @@ module bank_reader (
   logic       start;
   logic       transfer;
 
+  // A take-back of a waiting bank of the collect window drops that window
+  // (5.7) and releases its other banks at the same edge, so it holds the
+  // start.
+  logic target_dropped;
+
+  assign target_dropped = collect_active & (|(waiting_takeback & held_is_collect));
   assign wait_set    = chip_live & ~timed_out;
   assign expired     = collect_active & (collect_timer == CHIP_TIMEOUT);
-  assign ready       = (|has_target) & (((wait_set & ~has_target) == '0) | expired);
+  assign ready       = (|has_target) & ~target_dropped
+                     & (((wait_set & ~has_target) == '0) | expired);
   assign timeout_hit = {4{start}} & wait_set & ~has_target;
 
   // A vector of which nothing was read when its window lost a bank is
@@ -294,7 +309,6 @@ module bank_reader (
   logic [3:0] done_set;
   logic [3:0] release_bank;
   logic [3:0] drop_bank;
-  logic [3:0] waiting_takeback;
 
   // A take-back of a window that has not started drops the whole window. The
   // other chips' banks of that window are released at once, so that a later
@@ -699,11 +713,17 @@ module bank_reader (
   // Counters
   // ----------------------------------------------------------------
 
-  // Several banks can be late in one cycle, so late closes wait in a
-  // small backlog and are counted one a cycle. Events are registered
-  // to keep the counter carry chains off the close path.
+  // Several banks can be late in one cycle, and one cycle can cut the
+  // window being read and drop waiting windows, so late closes and
+  // overrun windows wait in small backlogs and are counted one a cycle.
+  // Events are registered to keep the counter carry chains off the close
+  // path.
   logic       overrun_event;
   logic       late_event;
+  logic [3:0] drop_first;
+  logic       cut_first;
+  logic [2:0] overrun_backlog;
+  logic [2:0] overrun_total;
   logic [2:0] late_backlog;
   logic [2:0] late_total;
   logic [3:0] timeout_pulse;
@@ -711,21 +731,37 @@ module bank_reader (
   logic       late_pulse;
   logic       counter_clk;
 
-  assign overrun_event = (|(cut_takeback & ~members)) | ((|(cut_takeback & members)) & ~stop);
+  // A drop counts once for each waiting window: a take-back counts unless
+  // a lower chip takes back a bank of the same window in that cycle.
+  always_comb begin
+    for (int c = 0; c < CHIPS; c++) begin
+      drop_first[c] = cut_takeback[c] & ~members[c];
+      for (int j = 0; j < c; j++)
+        if (cut_takeback[j] && !members[j] && held_window[j] == held_window[c])
+          drop_first[c] = 1'b0;
+    end
+  end
+
+  assign cut_first     = (|(cut_takeback & members)) & ~stop;
+  assign overrun_total = overrun_backlog + 3'(cut_first) + 3'(drop_first[0]) + 3'(drop_first[1])
+                       + 3'(drop_first[2]) + 3'(drop_first[3]);
+  assign overrun_event = (overrun_total != 3'd0);
   assign late_total    = late_backlog + 3'(late[0]) + 3'(late[1]) + 3'(late[2]) + 3'(late[3]);
   assign late_event    = (late_total != 3'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      late_backlog  <= '0;
-      timeout_pulse <= '0;
-      overrun_pulse <= 1'b0;
-      late_pulse    <= 1'b0;
+      overrun_backlog <= '0;
+      late_backlog    <= '0;
+      timeout_pulse   <= '0;
+      overrun_pulse   <= 1'b0;
+      late_pulse      <= 1'b0;
     end else begin
-      late_backlog  <= clear_block_counters ? 3'd0 : late_total - 3'(late_event);
-      timeout_pulse <= timeout_hit;
-      overrun_pulse <= overrun_event;
-      late_pulse    <= late_event;
+      overrun_backlog <= clear_block_counters ? 3'd0 : overrun_total - 3'(overrun_event);
+      late_backlog    <= clear_block_counters ? 3'd0 : late_total - 3'(late_event);
+      timeout_pulse   <= timeout_hit;
+      overrun_pulse   <= overrun_event;
+      late_pulse      <= late_event;
     end
   end
 

@@ -282,8 +282,12 @@ module header_decoder (
   assign group_final           = reference_set_next ? reference_group_next : last_group + 3'd1;
 
   // Drops are marked in the dropped map only when the release belongs
-  // to the current window.
-  assign mark_dropped = reference_set_next ? reference_accept_next : window_set;
+  // to the current window. A release with no valid header belongs to it
+  // only while the window has not had its group 7; after that it is the
+  // first group of a next window that no header has named yet.
+  logic window_done;
+
+  assign mark_dropped = reference_set_next ? reference_accept_next : window_set & ~window_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -339,10 +343,12 @@ module header_decoder (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_set      <= 1'b0;
+      window_done     <= 1'b0;
       candidate_valid <= 1'b0;
       last_group      <= 3'd7;
     end else if (!chip_live) begin
       window_set      <= 1'b0;
+      window_done     <= 1'b0;
       candidate_valid <= 1'b0;
       last_group      <= 3'd7;
     end else begin
@@ -354,6 +360,9 @@ module header_decoder (
         candidate_valid <= 1'b0;
       if (s2_valid && s2_lane == 2'd3)
         last_group <= group_final;
+      // A release of the current window sets or clears the group-7 mark.
+      if (s2_valid && s2_lane == 2'd3 && mark_dropped)
+        window_done <= (group_final == 3'd7);
     end
   end
 
