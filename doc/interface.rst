@@ -245,8 +245,10 @@ window when every one of its 32 bins was written under an accepted header. A
 channel that is not complete reads as 10 in every bin, or 11 if its header was
 dropped in that window, so a channel cut off mid-packet never shows data from
 an older window. A header dropped by the window check is counted in DROP but
-marks no channel as dropped. A window adopted by the two-group rule of section 4.3 starts
-with no channel complete or dropped.
+marks no channel as dropped. The channels of a packet group with no valid
+header read as lost (11) in the window being written. After a group-7 close
+they read as no sample (10) in the next window. A window adopted by the
+two-group rule of section 4.3 starts with no channel complete or dropped.
 
 4.5 Vector output
 -----------------
@@ -374,18 +376,25 @@ Read or write of a mapped register            OKAY
 Read of an unmapped address                   SLVERR, data 0
 Write to a read-only or unmapped address      SLVERR, no effect
 Write of a SYNC value that is not allowed     SLVERR, SYNC unchanged
-Access taken before a core reset that had     SLVERR (a write may or may not have
-not completed when the core reset began       acted before the reset cleared it)
+Access taken before a core reset whose        SLVERR, read data 0 (a write may or
+response had not risen when the core reset    may not have acted before the reset
+began                                         cleared it)
+Access whose response was valid when the      That response, held until it is taken
+core reset began
 ============================================  =======================================
 
-No transfer is accepted (s_axi_awready, s_axi_wready and s_axi_arready are low)
-while the register port is in reset or while the core is in reset (5.6).
+For the register port a core reset begins at the first reg_clk edge after the
+second rising core_clk edge that follows the fall of core_rst_n. From that
+edge, and as long as the core is in reset (5.6), no transfer is accepted
+(s_axi_awready, s_axi_wready and s_axi_arready are low) and every access whose
+response has not risen ends with SLVERR. No transfer is accepted while the
+register port is in reset either.
 
 5.2 Register map
 ----------------
 
 The registers are listed below. Reset values apply after a core reset. Bits not
-listed read as zero.
+listed read as zero and are ignored on a write.
 
 ========  ============  ====  ===========  ==========================================
 Address   Name          Acc   Reset        Contents
@@ -394,11 +403,13 @@ Address   Name          Acc   Reset        Contents
 0x004     LINK_EN       RW    0x0000FFFF   [15:0] link enable, bit k for link k
 0x008     CHIP_EN       RW    0x0000000F   [3:0] chip enable, bit c for chip c
 0x00C     SYNC          RW    0x000000FA   [9:0] idle pattern
-0x010     CLEAR         WO    \-           [0] link counters, [1] chip counters,
-                                           [2] block counters; write 1 to clear
+0x010     CLEAR         WO    \-           Write 1 to clear: [0] BITERR and LOSS,
+                                           [1] CORR, DROP, MISS and TIMEOUT,
+                                           [2] OVERRUN and LATE. Reads as zero
 0x014     LOCKED        RO    0x00000000   [15:0] link k locked
 0x018     WAIT_SET      RO    0x00000000   [3:0] chip c in the wait set
-0x020+4c  WINDOW[c]     RO    0x00000000   [15:0] current window of chip c,
+0x020+4c  WINDOW[c]     RO    0x00000000   [15:0] current window of chip c, or
+                                           its last window while [16] is low,
                                            [16] window set
 0x100+4k  BITERR[k]     RO    0            Idle words with bit errors, link k
 0x140+4k  LOSS[k]       RO    0            Lock losses, link k

@@ -185,7 +185,7 @@ Leaf            sg13g2_buf_4                    8       80         group centre
 Branch          sg13g2_buf_8 behind its clock   8       250        group centre
                 gate, or behind a stand-in
                 sg13g2_buf_4 where ungated
-Region          sg13g2_buf_8                    8       400        group centre
+Region          sg13g2_buf_8                    8       300        group centre
 Tap             sg13g2_buf_8                    4       800        group centre
 Junction        sg13g2_buf_8, binary tree       2       any        centre of taps
 Root            sg13g2_buf_8                    1       any        clock pin
@@ -257,7 +257,7 @@ Stage                   Insertion   Skew     Basis
 Root and feed           0.30 ns     0        one stage for each 600 um
 Junctions, 5 levels     1.25 ns     0.15 ns  0.25 ns a stage, with repeaters
 Tap delay stages        0.40 ns     0.10 ns  half a delay stage left after balance
-Tap and region          0.40 ns     0.15 ns  spans of 800 and 400 um
+Tap and region          0.40 ns     0.15 ns  spans of 800 and 300 um
 Gate or stand-in        0.20 ns     0.05 ns  slgcp_1 179 ps, stand-in about 150 ps
 Branch and leaf         0.40 ns     0.15 ns  spans of 250 and 80 um
 Routing and extraction  1.05 ns     0.20 ns  tree stage to sign-off extraction
