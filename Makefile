@@ -41,7 +41,7 @@ SIGNOFF_FLAGS ?=
 PLACED := $(BUILD)/$(TOP)/3_place.odb
 FINAL  := $(BUILD)/$(TOP)/6_final.odb
 
-.PHONY: cells bench early check scan model model-faults probes probe-faults docs fingerprint-faults spef-opens-faults
+.PHONY: cells bench early check scan model model-faults probes probe-faults docs fingerprint-faults spef-opens-faults hold-share-faults
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/bench
@@ -81,6 +81,12 @@ model-faults:
 # moved by a site and one with a net's wire removed
 fingerprint-faults:
 	tests/cases/fingerprint_faults.sh $(FINAL)
+
+# The hold share check on copies of the final database with hold buffers
+# over the limit, once under repair_timing's names and once under the repair
+# stage's endpoint chain names
+hold-share-faults:
+	tests/cases/hold_share_faults.sh $(FINAL)
 
 # The open check (scripts/spef_opens.py) on the slow view's SPEF, and on
 # copies with a resistor of core_clk_root_net dropped and with a line that it

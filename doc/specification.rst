@@ -749,8 +749,11 @@ design.
   lane and cleared by an accepted one. A release with no valid header leaves it
   unchanged.
 * A release marks its lanes with dropped headers in the dropped map when it
-  belongs to the current window. A header dropped by the window check is
-  counted in DROP but marks nothing.
+  belongs to the current window. A release with no valid header belongs to
+  it until a release of the window's group 7 has been taken (window_done in
+  header_decoder). After that it marks nothing and opens no window, so its
+  channels read as no sample in the next window. A header dropped by the
+  window check is counted in DROP but marks nothing.
 * A window closes after bin 31 of a group-7 release that had an accepted lane,
   and on a release of the next window if anything was written or marked since
   the last close. A window that holds only dropped headers is therefore still
@@ -852,11 +855,10 @@ A chip closes its current window in two cases:
   in the current window (interface specification, section 4.3).
 
 A window adopted by the two-group rule abandons the window in progress, which
-is never emitted. A chip that timed out in a window and later closes that same
-window after the reader started another one can have it emitted a second time
-with its old contents. The hand-over model shows this only when the front end
-restarts to an earlier window number, and the front ends are assumed never to
-do so.
+is never emitted. A close of a window that the reader has started or emitted
+is late (5.6), also when the reader has started later windows since, so no
+window is emitted twice. This holds when one chip runs ahead of the others on
+a header that a triple error turned into a valid header of the next window.
 
 A timeout never closes a bank. A disabled chip does not close its window. Its
 write bank stays with the packer and what it holds is never emitted.
@@ -881,9 +883,13 @@ the wait set that closes W before emission starts is emitted normally.
 5.6 Late close
 --------------
 
-A close of the window that the reader has started or emitted last is late. Its
-bank is released at once without being read, and LATE counts once. The packer
-goes on with its other bank as after any close.
+A close is late when its window lies at or before the last started window in
+modulo-2^16 order, that is, when the closed window minus the last started one,
+modulo 2^16, is zero or at least 2^15. The front ends never return to an
+earlier window number (interface specification, section 3.2), so this covers
+every window that the reader has started or emitted. The bank of a late close
+is released at once without being read, and LATE counts once. The packer goes
+on with its other bank as after any close.
 
 5.7 Overrun
 -----------
@@ -895,8 +901,13 @@ status lost and zero data in that chip's samples, without reading that bank
 again, drops the rest of the window, releases the window's other banks and
 counts OVERRUN once. If the window has not started, its other banks are
 released in the cycle of the first take-back, so a chip that closes later
-finds its other bank free and the window counts once. The back-pressure that
-the block takes without an overrun is derived in section 6.2.
+finds its other bank free and the window counts once. Such a take-back in the
+cycle in which the window would start holds the start, and the window is
+dropped whole. OVERRUN counts each window once, also when one cycle cuts the
+window being emitted and drops a waiting one, or drops two waiting windows.
+The windows of one cycle wait in a backlog (overrun_backlog) and are counted
+one a cycle. The back-pressure that the block takes without an overrun is
+derived in section 6.2.
 
 5.8 Order
 ---------
@@ -964,11 +975,10 @@ cycles between a bank's last read and its release after capture. Counting it,
 as release 1.0 did, counts a window a second time after a cut, or counts a
 window that left whole, and the model fails on that rule.
 
-OVERRUN counts at most one event a cycle (overrun_event). A cut of the window
-being emitted and a drop of the waiting window in the same cycle therefore
-count one overrun for two windows. The reader model counts each window and
-shows this case with COUNT_EACH_WINDOW set false. It needs a chip that closed
-no window while the output was stalled for more than a window.
+The RTL counts each window as the reader model does. With COUNT_EACH_WINDOW
+set false the model counts at most one window a cycle, and then a cut of the
+window being emitted and a drop of a waiting window in one cycle are counted
+once.
 
 The models cover one chip pair, two groups of two bins, window numbers of two
 bits and a timeout without a cycle count. They leave out the TIMEOUT and LATE
@@ -979,10 +989,13 @@ window comes a packet earlier. The reader model reads every chip in every beat
 and has no window numbers, so its waiting banks form one window and late closes
 are left out. It does not cover the earlier last read of chips 0 and 1 (beat
 503, section 5.2), so a hand-back by those chips ahead of a cut by chips 2 or 3
-in the same vector is not covered. In the RTL a take-back of a waiting bank in
-the cycle in which its window starts does not hold the start, and the window
-leaves without that chip, whose lanes read 10. The model starts that window
-with the chip and cuts it before its first beat. The reader model has one
+in the same vector is not covered. A take-back of a waiting bank in the cycle
+in which its window would start holds the start in the RTL (5.7). The model
+starts that window with the chip and cuts it before its first beat, which
+also shows nothing at the port and counts one overrun. The hand-over model
+marks a close late only when its window is the last started one, since its
+window numbers of two bits have no order, and it leaves out the header
+errors that let one chip run a window ahead. The reader model has one
 capture register a beat and no per-bank capture registers, so the clearing of
 unselected banks and the OR of section 5.2 are checked by the bench's data
 compare only.

@@ -28,10 +28,10 @@ proc fail {message} {
 # Specification's limit in percent of standard-cell area
 set limit_pct 8.0
 
-# repair_timing -hold names each buffer that it inserts "hold" and a number
-# (hold15853). A hold buffer added by any other means is counted only if it is
-# named by the same rule.
-set hold_pattern {^hold[0-9]+$}
+# Every hold fix that the flow inserts: repair_timing -hold names its buffers
+# "hold" and a number (hold15853), and the repair stage's chains in front of
+# endpoints that repair_timing left short are hold_end_buffer_ and a number.
+set hold_pattern {^hold([0-9]+|_end_buffer_[0-9]+)$}
 
 # Fill, decap and tap cells carry no logic and are left out of the total.
 # The kit's decap cells are of class CORE SPACER, like its fillers.

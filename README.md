@@ -137,6 +137,7 @@ shift simulation and the four-state check.
 | `make probes`, `make probe-faults` | The read path assertions over every bench run (in CI), and their planted faults (outside CI) |
 | `make fingerprints`, `make fingerprint-compare OTHER=...` | Content fingerprints of each stage's database, and their comparison with another build |
 | `make fingerprint-faults` | The fingerprint comparison on a moved cell and a removed wire |
+| `make hold-share-faults` | The hold share check on hold buffers over the limit, under repair_timing's names and under the repair stage's endpoint chain names |
 | `make spef-opens-faults` | The open check of the extraction (scripts/spef_opens.py) on a dropped resistor and an unreadable line |
 | `make handoff-compare` | Port slacks under the flow's and the hand-off SDC (doc/integration.rst, section 7) |
 | `make power-estimate STAGE=4_cts` | Workload power at the typical corner on a stage's database, before routing (runs/power.rst) |
@@ -216,17 +217,6 @@ down plainly:
   which aims at 20 minutes. `.ci/run` with `make probes` in it took
   19.5 min on a clean clone of commit 3c25347 on this machine, beside
   another build.
-- OVERRUN counts at most one event a cycle, so a cut of the window being
-  emitted and a drop of the waiting window in the same cycle count one
-  overrun for two windows. It needs a chip that closed no window while the
-  output was stalled for more than a window, which the interface assumption
-  on skew rules out. The reader model shows it with COUNT_EACH_WINDOW set
-  false (design specification, section 5.9). RTL unchanged.
-- A take-back of a waiting bank in the cycle in which its window starts does
-  not hold the start: the window leaves without that chip, whose lanes read
-  10, where interface section 4.7 drops the window whole. One overrun is
-  counted and no wrong data leaves. Seen in a scratch simulation of the
-  patched bank_reader, not by a bench run; RTL unchanged, as in release 1.0.
 - The RTL keeps some banks held longer than section 4.7 gives (chips 0 and 1
   after a cut at beat 8 or later, every chip after a cut at beat 0), until the
   cycle after the window ends. This cannot be seen at the ports.
