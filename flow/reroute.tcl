@@ -100,36 +100,94 @@ proc find_iterm {name} {
     $inst findITerm [string range $name [expr {$split + 1}] end]
 }
 
+# The wire of a net, one list a decoder step. The decoder's getRect has no
+# Tcl binding, so a patch rectangle is read from the wire's data words.
+proc wire_steps {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set steps {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set id [$decoder getJunctionId]
+        switch -- $op \
+            $odb::dbWireDecoder_PATH      { lappend steps [list PATH $id [$decoder getLayer]] } \
+            $odb::dbWireDecoder_JUNCTION  { lappend steps [list JUNCTION $id [$decoder getJunctionValue]] } \
+            $odb::dbWireDecoder_SHORT     { lappend steps [list SHORT $id [$decoder getJunctionValue] [$decoder getLayer]] } \
+            $odb::dbWireDecoder_VWIRE     { lappend steps [list VWIRE $id [$decoder getJunctionValue] [$decoder getLayer]] } \
+            $odb::dbWireDecoder_POINT     { lappend steps [list POINT $id {*}[$decoder getPoint]] } \
+            $odb::dbWireDecoder_POINT_EXT { lappend steps [list POINT $id {*}[$decoder getPoint_ext]] } \
+            $odb::dbWireDecoder_VIA       { lappend steps [list VIA $id [$decoder getVia]] } \
+            $odb::dbWireDecoder_TECH_VIA  { lappend steps [list TECH_VIA $id [$decoder getTechVia]] } \
+            $odb::dbWireDecoder_ITERM     { lappend steps [list ITERM $id [$decoder getITerm]] } \
+            $odb::dbWireDecoder_BTERM     { lappend steps [list BTERM $id [$decoder getBTerm]] } \
+            $odb::dbWireDecoder_RULE      { lappend steps [list RULE $id [$decoder getRule]] } \
+            $odb::dbWireDecoder_RECT      {
+                set words {}
+                for {set k 0} {$k < 4} {incr k} { lappend words [$wire getData [expr {$id + $k}]] }
+                lappend steps [list RECT $id {*}$words]
+            } \
+            default { error "wire of [[$wire getNet] getName]: decoder step $op not handled" }
+    }
+    return $steps
+}
+
+# Writes a net's wire again, shape for shape, with every path of the given
+# wire type (ROUTED or FIXED). Junctions are renumbered as they are written.
+proc set_wire_type {net type} {
+    set wire [$net getWire]
+    set steps [wire_steps $wire]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    set ids [dict create]
+    foreach step $steps next [lrange $steps 1 end] {
+        set rest [lassign $step kind id]
+        set rule [expr {[lindex $next 0] eq "RULE" ? [list [lindex $next 2]] : {}}]
+        switch -- $kind {
+            PATH     { $encoder newPath [lindex $rest 0] $type {*}$rule }
+            JUNCTION { $encoder newPath [dict get $ids [lindex $rest 0]] $type {*}$rule }
+            SHORT    { $encoder newPathShort [dict get $ids [lindex $rest 0]] [lindex $rest 1] $type {*}$rule }
+            VWIRE    { $encoder newPathVirtualWire [dict get $ids [lindex $rest 0]] [lindex $rest 1] $type {*}$rule }
+            POINT    { dict set ids $id [$encoder addPoint {*}$rest] }
+            VIA      { dict set ids $id [$encoder addVia {*}$rest] }
+            TECH_VIA { dict set ids $id [$encoder addTechVia {*}$rest] }
+            RECT     { $encoder addRect {*}$rest }
+            ITERM    { $encoder addITerm {*}$rest }
+            BTERM    { $encoder addBTerm {*}$rest }
+        }
+    }
+    $encoder end
+}
+
 # After an ECO the router can stop on a pin without an access point
 # (DRT-1231) of a net that was not touched. That net loses its wires too,
 # and the routing is run again.
 #
-# On a routed database, the detailed router takes apart wires of trunk nets
-# on the trunk rule and leaves gaps in them. On build D12's routed database
-# a detailed route with no change left 17 of the 35 trunk nets with a gap
-# (scripts/spef_opens.py). After 60 branch buffers had changed master it
-# left 17 with the trunk nets set dont_touch, and none with the rule taken
-# off the trunk nets that have wires for the route and put back after it. The trunk
-# nets that have no wire keep the rule, so that a trunk net routed again is
-# routed on it.
+# On a routed database the detailed router rewires clock nets that no edit
+# touched. With the trunk rule on, it took apart trunk wires to mend spacing
+# faults of its own and left gaps (17 of 35 trunk nets on build D12's routed
+# database after a route with no change); with the rule off it rewired them
+# at the default width, and the repair stage moved the mean core_clk arrival
+# by +139 ps. Every clock net that has a wire is therefore written as FIXED
+# wiring for the route, which the router keeps and routes around, and as
+# ROUTED again after it. On the routed database of commit 76891ee a route
+# with no change then left all 35 trunk nets as they were. Clock nets that
+# an edit left without a wire are routed, trunk nets on the trunk rule.
 proc route_in_detail {} {
     global route_args
     set block [ord::get_db_block]
     set report [lindex $route_args [expr {[lsearch $route_args -output_drc] + 1}]]
     for {set attempt 0} {$attempt < 3} {incr attempt} {
         file delete -force $report
-        set lifted {}
+        set held {}
         foreach net [$block getNets] {
-            set rule [$net getNonDefaultRule]
-            if {$rule eq "NULL" || [$net getWire] eq "NULL"} continue
-            $net setNonDefaultRule NULL
-            lappend lifted $net $rule
+            if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+            set_wire_type $net FIXED
+            lappend held $net
         }
         utl::teeStringBegin
         set failed [catch {detailed_route {*}$route_args} message]
         set log [utl::teeStringEnd]
-        foreach {net rule} $lifted { $net setNonDefaultRule $rule }
-        puts "detailed route: the trunk rule was off [expr {[llength $lifted] / 2}] routed trunk nets"
+        foreach net $held { set_wire_type $net ROUTED }
+        puts "detailed route: [llength $held] routed clock nets held as fixed wiring"
         if {!$failed} return
         set nets {}
         foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
