@@ -29,6 +29,7 @@ if {$step eq "coarse"} {
     set stage_odb 5_2_eco.odb
 }
 load_stage $results_dir/$stage_odb
+set ::routed_places [placed_cells]
 
 set block   [ord::get_db_block]
 set started [clock seconds]

@@ -10,6 +10,7 @@ source $flow_dir/clock_report.tcl
 source $flow_dir/reroute.tcl
 set ::clock_tree_built 1
 load_stage $results_dir/5_2_coarse.odb
+set ::routed_places [placed_cells]
 
 set block      [ord::get_db_block]
 set started    [clock seconds]

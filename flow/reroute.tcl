@@ -157,6 +157,27 @@ proc set_wire_type {net type} {
     $encoder end
 }
 
+# Masters and places of the cells, fillers aside, as the last detailed route
+# left them
+proc placed_cells {} {
+    set places [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} continue
+        dict set places [$inst getName] [list [$master getName] {*}[$inst getLocation]]
+    }
+    return $places
+}
+
+# Nets named by the violations of a router report
+proc report_nets {report} {
+    if {![file exists $report]} { return {} }
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    return [lsort -unique [regexp -all -inline -line {net:\S+} $text]]
+}
+
 # After an ECO the router can stop on a pin without an access point
 # (DRT-1231) of a net that was not touched. That net loses its wires too,
 # and the routing is run again.
@@ -166,20 +187,63 @@ proc set_wire_type {net type} {
 # faults of its own and left gaps (17 of 35 trunk nets on build D12's routed
 # database after a route with no change); with the rule off it rewired them
 # at the default width, and the repair stage moved the mean core_clk arrival
-# by +139 ps. Every clock net that has a wire is therefore written as FIXED
-# wiring for the route, which the router keeps and routes around, and as
-# ROUTED again after it. On the routed database of commit 76891ee a route
-# with no change then left all 35 trunk nets as they were. Clock nets that
-# an edit left without a wire are routed, trunk nets on the trunk rule.
+# by +139 ps. Routed clock nets are therefore written as FIXED wiring for the
+# route, which the router keeps and routes around, and as ROUTED again after
+# it. On the routed database of commit 76891ee a route with no change then
+# left all 35 trunk nets as they were. A fixed wire cannot give way to a
+# cell that changed or moved since the last route: with every clock net
+# held, the first trim trial of D13 kept 32 shorts on Metal2 between held
+# and rerouted clock nets at re-mastered buffers. So a clock net off the
+# trunk is held only when its wire's box clears every such cell by 1 um,
+# and a held net that a violation names after the route is released and
+# the route run again. Clock nets left without a wire are routed, trunk
+# nets on the trunk rule.
 proc route_in_detail {} {
     global route_args
     set block [ord::get_db_block]
     set report [lindex $route_args [expr {[lsearch $route_args -output_drc] + 1}]]
+    set dbu [$block getDbUnitsPerMicron]
+    set margin $dbu
+
+    set boxes {}
+    set places [placed_cells]
+    dict for {name place} $places {
+        if {[dict exists $::routed_places $name] && [dict get $::routed_places $name] eq $place} continue
+        set box [[$block findInst $name] getBBox]
+        lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+
+    set released {}
     for {set attempt 0} {$attempt < 3} {incr attempt} {
         file delete -force $report
         set held {}
         foreach net [$block getNets] {
             if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+            if {[$net getName] in $released} continue
+            if {[$net getNonDefaultRule] eq "NULL"} {
+                set xs {}
+                set ys {}
+                foreach step [wire_steps [$net getWire]] {
+                    if {[lindex $step 0] eq "POINT"} {
+                        lappend xs [lindex $step 2]
+                        lappend ys [lindex $step 3]
+                    }
+                }
+                set x0 [tcl::mathfunc::min {*}$xs]
+                set x1 [tcl::mathfunc::max {*}$xs]
+                set y0 [tcl::mathfunc::min {*}$ys]
+                set y1 [tcl::mathfunc::max {*}$ys]
+                set clear 1
+                foreach box $boxes {
+                    lassign $box bx0 by0 bx1 by1
+                    if {$bx0 <= $x1 && $bx1 >= $x0 && $by0 <= $y1 && $by1 >= $y0} {
+                        set clear 0
+                        break
+                    }
+                }
+                if {!$clear} continue
+            }
             set_wire_type $net FIXED
             lappend held $net
         }
@@ -187,8 +251,21 @@ proc route_in_detail {} {
         set failed [catch {detailed_route {*}$route_args} message]
         set log [utl::teeStringEnd]
         foreach net $held { set_wire_type $net ROUTED }
-        puts "detailed route: [llength $held] routed clock nets held as fixed wiring"
-        if {!$failed} return
+        puts "detailed route: [llength $held] routed clock nets held as fixed wiring, [llength $boxes] changed cells"
+        if {!$failed} {
+            set named {}
+            set violating [report_nets $report]
+            foreach net $held {
+                if {"net:[$net getName]" in $violating} { lappend named [$net getName] }
+            }
+            if {![llength $named]} {
+                set ::routed_places $places
+                return
+            }
+            puts "detailed route: violations name [llength $named] held clock nets, which are released"
+            lappend released {*}$named
+            continue
+        }
         set nets {}
         foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
             set iterm [find_iterm $pin]
