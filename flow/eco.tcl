@@ -18,6 +18,16 @@ set max_rounds 4
 
 set held_clock_nets [hold_trunk_layers]
 
+# The global router's layer hold marks the clock nets off the trunk as signal
+# nets. They are clock nets again for each detailed route, so that
+# route_in_detail holds their wires (flow/reroute.tcl).
+proc route_with_clock_nets {} {
+    global held_clock_nets
+    release_trunk_layers $held_clock_nets
+    route_in_detail
+    set held_clock_nets [hold_trunk_layers]
+}
+
 # ------------------------------------------------------------------------------
 # Helpers
 # ------------------------------------------------------------------------------
@@ -388,14 +398,14 @@ while {$round < $max_rounds && ![is_clean [lindex $history end]]} {
     # Routing
     filler_placement $filler_cells
     global_connect
-    route_in_detail
+    route_with_clock_nets
 
     for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
         remove_fillers
         repair_antennas sg13g2_antennanp -iterations 3
         filler_placement $filler_cells
         global_connect
-        route_in_detail
+        route_with_clock_nets
     }
 
     # Parasitics of the round
