@@ -73,6 +73,9 @@ if {$step eq "coarse"} {
 # remain on hand in both directions for the next trial.
 set trunk_below 0.015
 
+# Fan-out levels of the trunk below its top that the coarse step's mix takes
+set trunk_depth 3
+
 # In the fine step, a branch buffer whose registers capture a path with
 # less hold slack than this at the fast corner keeps its master, and so does
 # a leaf whose registers launch one: a smaller branch makes its registers
@@ -366,6 +369,29 @@ proc trunk_top {clock} {
     return $names
 }
 
+# Trunk buffers of the first fan-out levels below the trunk top, repeaters
+# included. Each carries only part of the sinks, so in the coarse step their
+# masters give the trunk-top mix steps finer than the trunk top's own, which
+# lay 27 to 85 ps apart on build D12. They change skew between parts of the
+# tree, which the repair stage after the coarse step sees.
+proc trunk_levels {clock depth} {
+    set found {}
+    set level [list [lindex [trunk_top $clock] end]]
+    for {set round 0} {$round < $depth} {incr round} {
+        set next {}
+        foreach name $level {
+            foreach iterm [[clock_cell_output $name] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [[$iterm getInst] getName]
+                if {[regexp "^${clock}_(junction|edge)_" $load]} { lappend next $load }
+            }
+        }
+        lappend found {*}$next
+        set level $next
+    }
+    return $found
+}
+
 # Masters that put the mean on its aim by the timer, as {name master} pairs
 # of the buffers that changed, which are left changed. The 68 registers of
 # reg_clk take one mix of every choice: in the coarse step the trunk top,
@@ -373,12 +399,16 @@ proc trunk_top {clock} {
 # the large tree of core_clk, each step tries branch and leaf buffers alone
 # first; where they cannot reach the aim, the trunk top takes the mix that
 # puts the mean trunk_below under it, and branch buffers then bring it up.
-# The trunk top moves every register alike, so it moves no hold slack. The
-# fine step keeps the branch and leaf buffers above hold-critical registers.
+# The trunk top moves every register alike, so it moves no hold slack; in
+# the coarse step the trunk levels below it join the mix. The fine step
+# keeps the branch and leaf buffers above hold-critical registers.
 proc trim_plan {clock aim} {
-    global small_tree arrival_window step trunk_below hold_guard
+    global small_tree arrival_window step trunk_below hold_guard trunk_depth
     set leaves [clock_tree_cells $clock clock_leaf_*]
     set top [trunk_top $clock]
+    if {$step eq "coarse" && [llength $leaves] > $small_tree} {
+        lappend top {*}[trunk_levels $clock $trunk_depth]
+    }
     set names [concat $top [clock_tree_cells $clock ${clock}_delay_*] $leaves \
                       [clock_tree_cells $clock clock_branch_*]]
     set masters [dict create]
