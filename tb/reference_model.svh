@@ -427,7 +427,9 @@ endfunction
 // ----------------------------------------------------------------------------
 
 function automatic void try_decode(int chip, longint now);
-  bit first_done;
+  bit       first_done;
+  bit       first_refused;
+  bit [3:0] dropped;
 
   if (!group_formed[chip] || group_decoded[chip]) return;
   /*verilator unroll_disable*/
@@ -438,29 +440,42 @@ function automatic void try_decode(int chip, longint now);
   end
 
   group_decoded[chip] = 1;
-  first_done = 0;
+  first_done    = 0;
+  first_refused = 0;
+  dropped       = '0;
   /*verilator unroll_disable*/
   for (int lane = 0; lane < 4; lane++) begin
     int link;
     link = 4 * chip + lane;
     if (group_members[chip][lane] && !lane_cut[link])
-      decode_lane(chip, lane, now, first_done);
+      decode_lane(chip, lane, now, first_done, first_refused, dropped);
   end
+  mark_dropped(chip, dropped, first_done, first_refused);
   group_check_end(chip, now);
 endfunction
 
-function automatic void drop_header(int chip, int lane, longint now, bit by_window);
-  int link;
-  int g;
+// Dropped headers are marked once the window of the release is known, so
+// a release that closes the current window marks the next one. A release
+// belongs to the current window when its first valid header is accepted.
+// One with no valid header belongs to it only until the window has closed
+// on group 7. After that it starts a window that no header has named yet,
+// and its lanes read as no sample there.
+function automatic void mark_dropped(int chip, bit [3:0] dropped, bit named, bit refused);
+  if (dropped == '0) return;
+  if (named ? refused : (!win_set[chip] || win_closed[chip])) return;
 
-  link = 4 * chip + lane;
-  g    = rx_tag_group[link];
-  if (g >= 0) bank_dropped[chip][4 * g + lane] = 1;
-  if (!by_window && win_set[chip]) bank_used[chip] = 1;
-  count_event(C_DROP + chip, now, 1);
+  /*verilator unroll_disable*/
+  for (int lane = 0; lane < 4; lane++) begin
+    int g;
+    if (!dropped[lane]) continue;
+    g = rx_tag_group[4 * chip + lane];
+    if (g >= 0) bank_dropped[chip][4 * g + lane] = 1;
+    bank_used[chip] = 1;
+  end
 endfunction
 
-function automatic void decode_lane(int chip, int lane, longint now, inout bit first_done);
+function automatic void decode_lane(int chip, int lane, longint now, inout bit first_done,
+                                    inout bit first_refused, inout bit [3:0] dropped);
   header_outcome_t outcome;
   logic [42:0]     data;
   logic [4:0]      channel;
@@ -477,7 +492,8 @@ function automatic void decode_lane(int chip, int lane, longint now, inout bit f
 
   if (outcome == HEADER_UNCORRECTABLE || data[42:37] != MARKER ||
       int'(channel) % 4 != lane || length > 32) begin
-    drop_header(chip, lane, now, 0);
+    count_event(C_DROP + chip, now, 1);
+    dropped[lane] = 1;
     return;
   end
 
@@ -505,8 +521,9 @@ function automatic void decode_lane(int chip, int lane, longint now, inout bit f
     if (first_valid) begin
       unexpected_seen[chip]   = 1;
       unexpected_window[chip] = window;
+      first_refused           = 1;
     end
-    drop_header(chip, lane, now, 1);
+    count_event(C_DROP + chip, now, 1);
     return;
   end
 

@@ -56,6 +56,22 @@ function automatic longint word_cycle(int n, int link, int g, int word);
   return slot_first_cycle(link, group_slot(n, link / 4, g) + word);
 endfunction
 
+// Bits of an idle word to flip so that its first six bits come within two
+// bits of the marker: every bit in which they differ from it but two.
+function automatic logic [9:0] marker_flips(logic [9:0] sync);
+  logic [5:0] differ;
+  int         kept;
+
+  differ = sync[9:4] ^ MARKER;
+  kept   = 0;
+  for (int position = 0; position < 6 && kept < 2; position++)
+    if (differ[position]) begin
+      differ[position] = 1'b0;
+      kept++;
+    end
+  return {differ, 4'd0};
+endfunction
+
 function automatic logic [9:0] choose_sync();
   logic [9:0] candidate [4];
 
@@ -332,6 +348,11 @@ function automatic void setup_enables();
   for (int link = 0; link < 4; link++)
     stop_link(link, slot_first_cycle(link, group_slot(1, 0, 7) + PACKET_WORDS + 8),
               slot_first_cycle(link, group_slot(3, 0, 3) - 12), 0);
+
+  // Chip 2 has link 11 alone from window 5 on. Two bit errors in its
+  // group-0 header of window 6 leave that release with no valid header
+  // after window 5 has closed on group 7.
+  flip_header(6, 11, 0, 44, 21);
 endfunction
 
 task automatic body_enables();
@@ -862,6 +883,15 @@ function automatic void setup_windows();
   pin_gap(3, 0, 4);
   for (int lane = 0; lane < 4; lane++) flip_header(2, 4 + lane, 7, 25, 12);
 
+  // Two bit errors in every group-0 header of chip 1 in window 1. The
+  // release has no valid header and comes after window 0 has closed on
+  // group 7, so it must not reopen window 0, which the reader is emitting.
+  // Channels 0 to 3 of chip 1 read as no sample in window 1.
+  flip_header(1, 4, 0, 40, 17);
+  flip_header(1, 5, 0, 33, 8);
+  flip_header(1, 6, 0, 25, 3);
+  flip_header(1, 7, 0, 46, 14);
+
   // Three idle windows, then the count has jumped
   for (int n = 4; n <= 6; n++)
     for (int chip = 0; chip < CHIPS; chip++) window_active[n][chip] = 0;
@@ -902,6 +932,14 @@ function automatic void setup_windows();
     for (int lane = (g == 1) ? 1 : 0; lane < 4; lane++) idle_packet(13, lane, g);
   pin_gap(14, 0, 14);
   group_gap[14][0][0] = 2;
+
+  // An idle word on link 14 in the long gap after group 7 of window 7, with
+  // bit errors that bring it within two bits of the marker. A packet starts
+  // there, its header is dropped and the other three lanes of chip 3 are
+  // released as missing. The packet ends well before the headers of window
+  // 8, and window 7 must leave whole.
+  pin_gap(8, 0, 44);
+  flip_word(14, group_slot(7, 3, 7) + PACKET_WORDS + 1, marker_flips(SYNC_DEFAULT));
 endfunction
 
 function automatic void idle_packet(int n, int link, int g);
