@@ -59,6 +59,31 @@ function automatic void schedule_windows(int count, logic [15:0] first_number, i
   end
 endfunction
 
+// Adds windows behind those of schedule_windows. Their gaps are drawn after
+// every other draw of the set-up, so the earlier windows keep theirs.
+function automatic void append_windows(int count, int idle_words);
+  int first;
+
+  first        = window_total;
+  window_total = first + count;
+  /*verilator unroll_disable*/
+  for (int n = first; n <= window_total; n++)
+    window_start[n] = LEAD_SLOTS + longint'((n * 1792) / 5);
+
+  /*verilator unroll_disable*/
+  for (int n = first; n < window_total; n++) begin
+    window_number[n] = window_number[first - 1] + 16'(n - first + 1);
+    /*verilator unroll_disable*/
+    for (int chip = 0; chip < CHIPS; chip++) begin
+      window_active[n][chip] = 1;
+      /*verilator unroll_disable*/
+      for (int channel = 0; channel < 32; channel++)
+        packet_length[n][chip][channel] = 32;
+    end
+    spread_gaps(n, idle_words);
+  end
+endfunction
+
 // Spread the idle words of a window over its eight gaps. Every chip uses the
 // same gaps, so group 7 ends at the same slot of each window.
 function automatic void spread_gaps(int n, int idle_words);
@@ -150,6 +175,16 @@ function automatic void flip_header(int n, int link, int g, int first_bit, int s
   for (int index = 0; index < 5; index++)
     if (mask[49 - 10 * index -: 10] != 0)
       flip_word(link, start + index, mask[49 - 10 * index -: 10]);
+endfunction
+
+// Replaces the 50-bit header of a packet by another code word.
+function automatic void force_header(int n, int link, int g, logic [49:0] code);
+  longint start;
+
+  start = group_slot(n, link / 4, g);
+  /*verilator unroll_disable*/
+  for (int index = 0; index < 5; index++)
+    force_word(link, start + index, code[49 - 10 * index -: 10]);
 endfunction
 
 // ----------------------------------------------------------------------------

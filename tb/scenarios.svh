@@ -300,6 +300,53 @@ function automatic void setup_chips();
   for (int chip = 0; chip < CHIPS; chip++)
     for (int channel = 28; channel < 32; channel++)
       packet_length[6][chip][channel] = 5;
+
+  setup_run_ahead();
+endfunction
+
+// Chip 3 runs one window ahead in window RUN_AHEAD, after the plain window
+// 8. Its group-5 header on lane 0 carries two bit errors, and the one on
+// lane 1 arrives as the code word of channel 29, window RUN_AHEAD + 1,
+// length 32 with one bit error, as a triple error can leave it. Chip 3
+// closes RUN_AHEAD on that header, after the banks of window 8 have been
+// read, and RUN_AHEAD + 1 after its samples. It then adopts RUN_AHEAD
+// again by the two-group rule and closes it at group 7. RUN_AHEAD starts
+// with chip 3 alone when chips 0 to 2 time out, and RUN_AHEAD + 1 follows
+// with chip 3 alone. Both stall from their first beat, so chip 3's next
+// close takes its bank back at beat 6. Every later close of either window
+// is late, and neither may leave a second time.
+localparam int RUN_AHEAD   = 9;
+localparam int AHEAD_GROUP = 5;
+
+function automatic longint group_end(int n, int chip, int g);
+  longint latest;
+
+  latest = 0;
+  for (int lane = 0; lane < 4; lane++) begin
+    longint last;
+    last = slot_last_cycle(4 * chip + lane, group_slot(n, chip, g) + PACKET_WORDS - 1);
+    if (last > latest) latest = last;
+  end
+  return latest;
+endfunction
+
+function automatic void setup_run_ahead();
+  logic [49:0] code;
+  longint      ahead_end;
+
+  append_windows(4, 30);
+  code = header_encode(header_data(5'd29, window_number[RUN_AHEAD + 1], 6'd32));
+  flip_header(RUN_AHEAD, 12, AHEAD_GROUP, 43, 9);
+  force_header(RUN_AHEAD, 13, AHEAD_GROUP, code ^ (50'd1 << 20));
+  plan_overrun(window_number[RUN_AHEAD], LONG_STALL_BEAT, 4'b1000);
+  plan_overrun(window_number[RUN_AHEAD + 1], LONG_STALL_BEAT, 4'b1000);
+
+  // The first stall outlasts the close of RUN_AHEAD + 1 at the end of the
+  // miscorrected packet. The second starts after it and outlasts the close
+  // of RUN_AHEAD at group 7.
+  ahead_end = group_end(RUN_AHEAD, 3, AHEAD_GROUP);
+  queue_stall(RUN_AHEAD, 0, 60);
+  queue_stall(RUN_AHEAD + 1, 0, int'(scheduled_frame_end(RUN_AHEAD, 3) - ahead_end) + 20);
 endfunction
 
 function automatic longint scheduled_frame_end(int n, int chip);
