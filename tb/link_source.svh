@@ -6,7 +6,7 @@
 // Schedule
 // ----------------------------------------------------------------------------
 
-localparam int WINDOWS_MAX = 80;
+localparam int WINDOWS_MAX = 88;
 localparam int LEAD_SLOTS  = 64;
 
 int           window_total;

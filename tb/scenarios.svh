@@ -458,13 +458,28 @@ localparam int GAP_CASES  = 23;
 localparam int DROP_FIRST = GAP_FIRST + 2 * GAP_CASES;
 localparam int DROP_CASES = 2;
 
+// CHIP_EN leaves chips 2 and 3 alone in window PAIR_FIRST and chips 0
+// and 1 alone in the window after it, and out_ready stays low from the
+// first beat of PAIR_FIRST until 50 cycles after the last frame word of
+// PAIR_FIRST + 2, which all four chips send. Their closes of that window
+// come in one cycle: chips 2 and 3 cut PAIR_FIRST at beat 6 and chips 0
+// and 1 drop the waiting window, two overruns in one cycle.
+localparam int PAIR_FIRST = DROP_FIRST + 3 * DROP_CASES + 1;
+
+// Window START_DROP waits with the banks of all four chips while a stall
+// holds the window before it, which the closes of START_DROP cut at beat
+// 6. The stall ends so that the reader is free to start START_DROP in the
+// cycle in which chips 0 and 1 close the window after it, four words
+// before chips 2 and 3. Their take-backs drop START_DROP whole.
+localparam int START_DROP = PAIR_FIRST + 4;
+
 // After these, chip 0 runs alone and out_ready stays low from the first
 // beat of a window until that chip has closed the two windows after it.
 // The first close takes back the bank of the vector in progress. The
 // second takes back the bank of the next window, which has not started,
 // in the same vector. Each take-back is an overrun, and the waiting window
 // is dropped without a beat.
-localparam int LONG_STALL = DROP_FIRST + 3 * DROP_CASES + 1;
+localparam int LONG_STALL = START_DROP + 2;
 
 // While the stall lasts, beats 0 to 5 wait in the macro output, the capture,
 // select and output registers and the two-entry skid buffer (design
@@ -709,6 +724,55 @@ task automatic drop_case(int n, string label);
                           expected));
 endtask
 
+// Reads OVERRUN around a case and compares the change with the model's
+// count of the given windows.
+task automatic check_overruns(string label, int first, int count, logic [31:0] count_before);
+  logic [31:0] count_after;
+  int          expected;
+
+  read_register(A_OVERRUN, count_after);
+  expected = 0;
+  for (int n = first; n < first + count; n++) expected += int'(model_counted(n));
+  $display("window %h: %s, OVERRUN +%0d", window_number[first], label, count_after - count_before);
+  if (count_after - count_before != expected)
+    bench_error($sformatf("window %h: %s: OVERRUN from %0d to %0d, expected +%0d",
+                          window_number[first], label, count_before, count_after, expected));
+endtask
+
+task automatic overrun_pair_case();
+  logic [31:0] count_before;
+  longint      last_end;
+
+  last_end = latest_frame_end(PAIR_FIRST + 2);
+  write_at(slot_first_cycle(0, window_start[PAIR_FIRST]) - 4, A_CHIP_EN, 32'h0000_000c);
+  wait_cycle(latest_frame_end(PAIR_FIRST) - 60);
+  read_register(A_OVERRUN, count_before);
+  stall_window_at(PAIR_FIRST, int'(last_end - latest_frame_end(PAIR_FIRST)) + 40);
+  write_at(slot_first_cycle(0, window_start[PAIR_FIRST + 1]) - 4, A_CHIP_EN, 32'h0000_0003);
+  write_at(slot_first_cycle(0, window_start[PAIR_FIRST + 2]) - 4, A_CHIP_EN, 32'h0000_000f);
+  wait_cycle(last_end + 80);
+  check_overruns("cut and drop in one cycle", PAIR_FIRST, 2, count_before);
+endtask
+
+// Beat b of a window is in the reader's address register 7 + b cycles
+// after the window's last frame word, and S cycles of out_ready low delay
+// every later beat by S - 1 (design specification, section 6.2). The
+// window cut at beat 6 ends with beat 15, which frees the reader 21 + S
+// cycles after the frame end.
+task automatic start_drop_case();
+  logic [31:0] count_before;
+  longint      early_close;
+  int          held;
+
+  held        = START_DROP - 1;
+  early_close = scheduled_frame_end(START_DROP + 1, 0) + 6;
+  wait_cycle(latest_frame_end(held) - 60);
+  read_register(A_OVERRUN, count_before);
+  stall_window_at(held, int'(early_close - latest_frame_end(held)) - 21);
+  wait_cycle(latest_frame_end(START_DROP + 1) + 40);
+  check_overruns("take-back in the start cycle", held, 2, count_before);
+endtask
+
 // ----------------------------------------------------------------------------
 // Back-pressure run
 // ----------------------------------------------------------------------------
@@ -740,6 +804,15 @@ function automatic void setup_backpressure();
   plan_overrun(window_number[STAGGER_RACE + 1], 0);
 
   setup_gap_cases();
+
+  // Lock again after each CHIP_EN write
+  for (int n = PAIR_FIRST; n < PAIR_FIRST + 3; n++) pin_gap(n, 0, 16);
+  plan_overrun(window_number[PAIR_FIRST], LONG_STALL_BEAT, 4'b1100);
+  plan_overrun(window_number[PAIR_FIRST + 1], 0, 4'b0011);
+
+  for (int chip = 2; chip < CHIPS; chip++) group_gap[START_DROP + 1][chip][0] += STAGGER_WORDS;
+  plan_overrun(window_number[START_DROP - 1], LONG_STALL_BEAT);
+  plan_overrun(window_number[START_DROP], 0, 4'b0011);
 
   plan_overrun(window_number[LONG_STALL], LONG_STALL_BEAT, 4'b0001);
   plan_overrun(window_number[LONG_STALL + 1], 0, 4'b0001);
@@ -897,6 +970,8 @@ task automatic body_backpressure();
   for (int index = 0; index < GAP_CASES; index++) gap_case(index);
   drop_case(DROP_FIRST, "all chips in one cycle");
   drop_case(DROP_FIRST + 3, "chips 0 and 3 in one cycle");
+  overrun_pair_case();
+  start_drop_case();
 
   // Chips 1 to 3 off once they have closed the window before
   write_at(slot_first_cycle(0, window_start[LONG_STALL]) - 4, A_CHIP_EN, 32'h0000_0001);

@@ -120,10 +120,13 @@ endmodule
 // OVERRUN once a window
 // ----------------------------------------------------------------------------
 
-// A pulse of overrun_pulse counts the take-backs of the cycle before it. A
-// take-back belongs to the window of the bank that the chip closed before
-// it, either a started window or a waiting one that the take-back drops. No
-// window may be counted twice, and no pulse may come without a take-back.
+// A take-back belongs to the window of the bank that the chip closed before
+// it, either a started window or a waiting one that the take-back drops. A
+// pulse of overrun_pulse counts one window taken back in the cycles before
+// it. One cycle can cut a window and drop waiting ones, and their counts
+// follow one a cycle, so a pulse can come up to RECENT cycles after its
+// take-back. No window may be counted twice, and no pulse may come without
+// a take-back.
 
 module overrun_check (
   input logic        clk,
@@ -137,12 +140,16 @@ module overrun_check (
 
   import rda_ctb_tb_pkg::*;
 
+  localparam int RECENT = 6;
+
   bit          armed = 0;
   logic [15:0] bank_window [4];
   bit          counted [logic [15:0]];
   bit          taken;
   logic [15:0] taken_window;
   bit          fresh;
+  logic [15:0] recent_window [$];
+  longint      recent_cycle  [$];
 
   // Fault case: a take-back of a window that has already been counted
   // counts again
@@ -159,21 +166,42 @@ module overrun_check (
 
     if (!armed || !rst_n) begin
       counted.delete();
+      recent_window.delete();
+      recent_cycle.delete();
       taken = 0;
     end else begin
+      while (recent_cycle.size() > 0 && recent_cycle[0] < rda_ctb_tb.cycle - RECENT) begin
+        void'(recent_window.pop_front());
+        void'(recent_cycle.pop_front());
+      end
+
+      // The list holds only windows not counted yet, earliest first
       if (overrun_pulse) begin
-        fresh = taken && !counted.exists(taken_window);
+        fresh = recent_window.size() > 0;
         overrun_once: assert (fresh)
           else $error("OVERRUN counted %s", taken ? $sformatf("a second time for window %h", taken_window)
                                                   : "without a take-back");
-        if (taken) counted[taken_window] = 1;
+        if (fresh) begin
+          counted[recent_window.pop_front()] = 1;
+          void'(recent_cycle.pop_front());
+        end
       end
 
       taken = 0;
       for (int chip = 0; chip < 4; chip++)
-        if (takeback[chip] && !taken) begin
-          taken        = 1;
-          taken_window = bank_window[chip];
+        if (takeback[chip]) begin
+          bit known;
+          if (!taken) begin
+            taken        = 1;
+            taken_window = bank_window[chip];
+          end
+          known = counted.exists(bank_window[chip]);
+          foreach (recent_window[index])
+            if (recent_window[index] == bank_window[chip]) known = 1;
+          if (!known) begin
+            recent_window.push_back(bank_window[chip]);
+            recent_cycle.push_back(rda_ctb_tb.cycle);
+          end
         end
 
       if (fault_on && !fault_planted && taken && counted.exists(taken_window) && !overrun_event) begin
