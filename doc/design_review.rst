@@ -18,7 +18,8 @@ Findings DR-1 to DR-13 come from the first review, R2-1 to R2-6 from a
 second review after those fixes, and R3-1 from a review of the change of the
 read bus to an OR of cleared banks (commit 0670635). M-1 to M-4 are the counterexamples of the
 bank hand-over models (design specification, section 5.9). E-1 is a fault of
-release 1.0 that release 1.1 fixes. Every finding is
+release 1.0 that release 1.1 fixes, and E-2 to E-5 are faults at the ports of
+release 1.1 that release 1.2 mends. Every finding is
 answered in the interface specification or the design specification, which the
 table cites by section. M-4 is a limitation that the design leaves open under
 an assumption on the front ends.
@@ -462,3 +463,58 @@ The findings and their answers are listed below.
        count of a cut window, which fails overrun_once (make eco-probes and
        eco-probe-faults). Covered by run backpressure with the ECO patches
        and by the probes.
+   * - E-2
+     - A packet group with no valid header after a window had closed on
+       group 7 was taken as part of that window (mark_dropped = window_set).
+       The packer marked its lanes in the new write bank and opened it with
+       the closed window's number, so the next window's first valid header
+       closed the window again and took back the bank being emitted: the
+       window was cut, and OVERRUN and LATE counted with out_ready high.
+     - Serious
+     - header_decoder marks such a release only while the current window
+       has not had its group 7 (window_done). After that its channels read
+       as no sample in the next window (design specification, section 4.3;
+       interface specification, section 4.4).
+     - Runs windows (all group-0 headers of a chip dropped after a group-7
+       close, and an idle word three bits from SYNC in the gap after
+       group 7) and enables (a double error in the group-0 header of a chip
+       with one link). Both runs fail on the RTL of commit 76891ee.
+   * - E-3
+     - A close counted as late only when its window was the last started
+       one. A header that a triple error turned into a valid header of the
+       next window let one chip close a window early and the next one after
+       it, the reader started both, and the other chips' later closes of the
+       first window emitted it a second time.
+     - Moderate
+     - A close of a window at or before the last started one in modulo-2^16
+       order is late (design specification, section 5.6).
+     - Run chips, windows 8 to 11: on 76891ee window 9 is emitted a second
+       time. A front end that jumps 32,768 or more windows ahead, for example
+       after a long pause without a core reset, has its closes counted late
+       until its numbers pass the last started window again. No case covers
+       this, since it needs about 33,000 windows of simulation.
+   * - E-4
+     - OVERRUN counted one event a cycle, so a cut of the window being
+       emitted and a drop of a waiting window in the same cycle counted once.
+       CHIP_EN changes between windows give that case with every interface
+       assumption kept.
+     - Minor
+     - A first cut and the drops of distinct waiting windows in one cycle
+       wait in a backlog and are counted one a cycle (design specification,
+       section 5.7).
+     - Run backpressure, windows 75 to 77: on 76891ee OVERRUN counts 1 for
+       two windows. The probe overrun_once now counts, pulse by pulse, the
+       windows taken back in the last six cycles.
+   * - E-5
+     - A take-back of a waiting bank in the cycle in which its window started
+       did not hold the start. The other chips' banks of that window were
+       released at the same edge, and the window left 512 beats read as no
+       sample.
+     - Minor
+     - A take-back of a waiting bank of the collect window holds the start
+       in that cycle, and the window is dropped whole (design specification,
+       section 5.7).
+     - Run backpressure, windows 78 to 80: on 76891ee window 80 starts and
+       chips 0 and 1 count TIMEOUT. The case depends on the exact cycle of
+       the read pipeline (design specification, section 6.2), so a change
+       there can turn it into one that passes on either RTL.

@@ -108,12 +108,13 @@ review finding or a failing test, and its commit names that reason.
 
 rtl/ and tb/ hold release 1.1's sources since commit 6ba2118, which applied
 the two patches of that release (the OVERRUN rule of design review E-1 and the
-take-back cases of run backpressure). The bench is locked at that state.
-Release 1.2 changed rtl/link_aligner.sv for power only: the SYNC match counts
-and lock offset sit behind a search gate, and the word register and its type
-load only with a word at the gearbox, behind a word gate (design
-specification, section 2.3). The breakdown of release 1.1 that called for
-each of them is in runs/power.rst.
+take-back cases of run backpressure). Release 1.2 changed rtl/link_aligner.sv
+for power: the SYNC match counts and lock offset sit behind a search gate, and
+the word register and its type load only with a word at the gearbox, behind a
+word gate (design specification, section 2.3). The breakdown of release 1.1
+that called for each of them is in runs/power.rst. Commit f782bee mends four
+faults at the ports in header_decoder and bank_reader (design review E-2 to
+E-5), and the bench has a case for each that fails on the RTL before it.
 
 ## Building and testing
 
@@ -217,6 +218,21 @@ down plainly:
   which aims at 20 minutes. `.ci/run` with `make probes` in it took
   19.5 min on a clean clone of commit 3c25347 on this machine, beside
   another build.
+- A close is late when its window lies at or before the last started one in
+  modulo-2^16 order (design review E-3). A front end that jumps 32,768 to
+  65,535 windows ahead, for example after a pause of 0.21 to 0.42 s with its
+  chips disabled and no core reset, has every close counted late and nothing
+  emitted until its numbers pass the last started window again. In a scratch
+  simulation with the jump compressed to 40,000 windows, three of five
+  windows were emitted and LATE read 8. The same rule can count LATE for a
+  close of a window that was dropped whole and never started, where
+  interface section 4.5 counts only windows that the reader started or
+  emitted. No bench case covers either.
+- A lane whose valid header fails the window check against the release's
+  first valid header (another window or group) is marked lost (11), where
+  interface section 4.4 marks nothing for a header dropped by the window
+  check. It was seen in a scratch simulation of the chips case of design
+  review E-3 with out_ready high; no bench case shows it. RTL unchanged.
 - The RTL keeps some banks held longer than section 4.7 gives (chips 0 and 1
   after a cut at beat 8 or later, every chip after a cut at beat 0), until the
   cycle after the window ends. This cannot be seen at the ports.
