@@ -41,7 +41,8 @@ D12s   sign-off    +0.532    0         +0.028    0         0      848,858     po
 
 Hold is not judged before the clock tree, because the clocks are still ideal.
 The record yosys_read.rst covers the fix that made the mutant check and the
-synthesised netlists agree with the RTL.
+synthesised netlists agree with the RTL. The record port_faults.rst
+covers the bench runs of the four faults at the ports that release 1.2 mends.
 
 P5, G5 and R3 are stages of one build, ``make signoff SIGNOFF_FLAGS=--record``
 on a clean clone of commit ad822a3. The map rda_ctb_congestion.png is drawn
