@@ -198,6 +198,23 @@ proc report_nets {report} {
 # and a held net that a violation names after the route is released and
 # the route run again. Clock nets left without a wire are routed, trunk
 # nets on the trunk rule.
+#
+# With fixed nets in the design the router rips up incrementally in every
+# iteration, and on build D13 it left nets without a wire and reported no
+# violation: after the third coarse trial, 18 reg_clk and leaf nets had
+# none, and the extracted reg_clk mean came out 149 ps early. A route that
+# leaves a net of two or more pins without a wire is therefore run again
+# with nothing held, and with the trunk rule off the routed trunk nets so
+# that the router leaves no gap in them (the rule of release 1.2's D12).
+proc unwired_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { lappend nets $net }
+    }
+    return $nets
+}
+
 proc route_in_detail {} {
     global route_args
     set block [ord::get_db_block]
@@ -215,11 +232,21 @@ proc route_in_detail {} {
     }
 
     set released {}
-    for {set attempt 0} {$attempt < 3} {incr attempt} {
+    set hold_none 0
+    for {set attempt 0} {$attempt < 4} {incr attempt} {
         file delete -force $report
         set held {}
+        set lifted {}
         foreach net [$block getNets] {
             if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+            if {$hold_none} {
+                set rule [$net getNonDefaultRule]
+                if {$rule ne "NULL"} {
+                    $net setNonDefaultRule NULL
+                    lappend lifted $net $rule
+                }
+                continue
+            }
             if {[$net getName] in $released} continue
             if {[$net getNonDefaultRule] eq "NULL"} {
                 set xs {}
@@ -251,8 +278,23 @@ proc route_in_detail {} {
         set failed [catch {detailed_route {*}$route_args} message]
         set log [utl::teeStringEnd]
         foreach net $held { set_wire_type $net ROUTED }
-        puts "detailed route: [llength $held] routed clock nets held as fixed wiring, [llength $boxes] changed cells"
+        foreach {net rule} $lifted { $net setNonDefaultRule $rule }
+        if {$hold_none} {
+            puts "detailed route: nothing held, the trunk rule off [expr {[llength $lifted] / 2}] routed trunk nets"
+        } else {
+            puts "detailed route: [llength $held] routed clock nets held as fixed wiring, [llength $boxes] changed cells"
+        }
         if {!$failed} {
+            set unwired [unwired_nets]
+            if {[llength $unwired]} {
+                set names [lmap net [lrange $unwired 0 9] {$net getName}]
+                if {$hold_none} {
+                    error "detailed route left [llength $unwired] nets without a wire: $names"
+                }
+                puts "detailed route: [llength $unwired] nets left without a wire ($names), routed again with nothing held"
+                set hold_none 1
+                continue
+            }
             set named {}
             set violating [report_nets $report]
             foreach net $held {
