@@ -326,6 +326,10 @@ Knob                Action                                           Step
 Trunk top           core_clk root buffer, first repeater and first   85 to 386 ps
                     junction, which carry every sink, sg13g2_buf_8   (D11, route)
                     or sg13g2_buf_4; no change of skew
+Trunk levels        core_clk junctions and edge repeaters of the     with the trunk
+                    three fan-out levels below the first junction    top, about
+                    (coarse step only), sg13g2_buf_8 or              1 ps (D13)
+                    sg13g2_buf_4; skew changes between their parts
 Branch masters      core_clk branch buffers from sg13g2_buf_8 to     up to +52 ps
                     sg13g2_buf_4, then sg13g2_buf_2 on nets of up    in all (D12,
                     to 45 fF, or back to their first master          route)
@@ -344,7 +348,10 @@ to about 0.2 ps, so that few nets are routed again; downward, branches that
 the step made smaller go back first, then light leaves. Where the branches
 and leaves cannot reach the aim, the trunk top takes the mix of its masters
 that puts the mean 15 ps under the aim, and the branches then bring it up.
-A trunk-top change moves every register alike and moves no hold slack. In
+In the coarse step the trunk levels join that mix, so that it lands within
+about 1 ps of its aim. A trunk-top change moves every register alike and
+moves no hold slack, while a trunk-level change moves part of the tree,
+whose hold the repair stage after the coarse step mends. In
 the fine step a branch buffer whose registers capture a path with less than
 45 ps of hold slack at the fast corner keeps its master, and so does a leaf
 whose registers launch one. reg_clk, with 68 registers, takes one mix of
@@ -354,9 +361,8 @@ sg13g2_buf_4, so the timer weighs every choice alone; a cell takes
 sg13g2_buf_1 only on a net of up to 20 fF and sg13g2_buf_2 on one of up to
 45 fF.
 
-The repair stage holds the nets that it changes to Metal2 and Metal3 in its
-incremental global route (flow/trunk_layers.tcl), so that their detailed
-routes stay off the trunk layers. The trim's trials run no global route, and
+The repair stage's incremental global route holds the trunk nets to Metal4
+and Metal5 (flow/trunk_layers.tcl). The trim's trials run no global route, and
 the nets that they route again keep the guides of the route stage; an
 incremental global route around a trial, tried on build D12, rerouted no net
 (GRT-0009, 0 nets: a new master and a pin connected again did not mark the

@@ -29,7 +29,6 @@ if {$step eq "coarse"} {
     set stage_odb 5_2_eco.odb
 }
 load_stage $results_dir/$stage_odb
-set ::routed_places [placed_cells]
 
 set block   [ord::get_db_block]
 set started [clock seconds]
@@ -53,6 +52,13 @@ if {[info exists ::env(TRIM_TARGETS)]} {
     set arrival_targets $::env(TRIM_TARGETS)
 }
 set max_trials      [expr {$step eq "coarse" ? 4 : 5}]
+
+# TRIM_TRIALS overrides the count of trials. With 0 the step measures the
+# arrivals and writes its database unchanged, which builds the layout
+# without the trim.
+if {[info exists ::env(TRIM_TRIALS)] && [string is integer -strict $::env(TRIM_TRIALS)]} {
+    set max_trials $::env(TRIM_TRIALS)
+}
 
 # The coarse step aims core_clk 4 ps short of its target and stops within
 # 3 ps of that aim, so that the fine step has branch buffers left to move it

@@ -6,8 +6,19 @@
 # the mean clock arrivals near the hand-off's figures ahead of the repair
 # stage (design specification, section 2.6).
 TRIM_SCRIPTS := $(filter-out flow/clock_balance.tcl,$(STAGE_SCRIPTS)) \
-                flow/clock_trim.tcl flow/clock_mix.tcl flow/reroute.tcl scripts/spef_opens.py
+                flow/clock_trim.tcl flow/clock_mix.tcl flow/reroute.tcl scripts/spef_opens.py \
+                $(FLOW_STAMPS)/trim_trials.txt
 COARSE_INPUTS := $(FLOW_RESULTS)/5_route.odb $(TRIM_SCRIPTS)
+
+# TRIM_TRIALS=0 builds the layout without the trim: both steps measure and
+# write their database unchanged. The setting is kept in a file, so that a
+# change of it reruns both steps.
+TRIM_TRIALS ?= default
+
+$(FLOW_STAMPS)/trim_trials.txt: FLOW_FORCE
+	@mkdir -p $(@D)
+	@echo "$(TRIM_TRIALS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: coarse
 
@@ -17,7 +28,7 @@ $(FLOW_STAMPS)/coarse.sha: $(COARSE_INPUTS) FLOW_FORCE
 	$(call flow_stamp,$(COARSE_INPUTS))
 
 $(FLOW_RESULTS)/5_2_coarse.odb: $(FLOW_STAMPS)/coarse.sha
-	$(call flow_run,env TRIM_STEP=coarse openroad -no_splash -exit flow/clock_trim.tcl,5_2_coarse)
+	$(call flow_run,env TRIM_STEP=coarse TRIM_TRIALS=$(TRIM_TRIALS) openroad -no_splash -exit flow/clock_trim.tcl,5_2_coarse)
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -53,4 +64,4 @@ $(FLOW_STAMPS)/trim.sha: $(TRIM_INPUTS) FLOW_FORCE
 	$(call flow_stamp,$(TRIM_INPUTS))
 
 $(FLOW_RESULTS)/5_3_trim.odb: $(FLOW_STAMPS)/trim.sha
-	$(call flow_run,env TRIM_STEP=fine openroad -no_splash -exit flow/clock_trim.tcl,5_3_trim)
+	$(call flow_run,env TRIM_STEP=fine TRIM_TRIALS=$(TRIM_TRIALS) openroad -no_splash -exit flow/clock_trim.tcl,5_3_trim)

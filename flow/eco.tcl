@@ -10,23 +10,12 @@ source $flow_dir/clock_report.tcl
 source $flow_dir/reroute.tcl
 set ::clock_tree_built 1
 load_stage $results_dir/5_2_coarse.odb
-set ::routed_places [placed_cells]
 
 set block      [ord::get_db_block]
 set started    [clock seconds]
 set max_rounds 4
 
 set held_clock_nets [hold_trunk_layers]
-
-# The global router's layer hold marks the clock nets off the trunk as signal
-# nets. They are clock nets again for each detailed route, so that
-# route_in_detail holds their wires (flow/reroute.tcl).
-proc route_with_clock_nets {} {
-    global held_clock_nets
-    release_trunk_layers $held_clock_nets
-    route_in_detail
-    set held_clock_nets [hold_trunk_layers]
-}
 
 # ------------------------------------------------------------------------------
 # Helpers
@@ -398,14 +387,14 @@ while {$round < $max_rounds && ![is_clean [lindex $history end]]} {
     # Routing
     filler_placement $filler_cells
     global_connect
-    route_with_clock_nets
+    route_in_detail
 
     for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
         remove_fillers
         repair_antennas sg13g2_antennanp -iterations 3
         filler_placement $filler_cells
         global_connect
-        route_with_clock_nets
+        route_in_detail
     }
 
     # Parasitics of the round
