@@ -537,3 +537,62 @@ once spent. The next attempt holds the trunk nets' wires fixed during the
 repair and trim stages' detailed routes (as special wiring, which the router
 routes around), and adds the second level of junctions to the trunk-top
 knob.
+
+8 Build D13: the mended RTL, fixed clock wiring and trunk levels
+================================================================
+
+Build D13 is the RTL of release 1.2 with the four mends of design review E-2
+to E-5 (commit f782bee), built by make from synthesis to the routed database
+at 8 threads in this checkout's build folder. Its routed database gave
+setup +0.465 ns and hold -0.038 ns (repaired later) with no router marker;
+the mean arrivals were 2.834 ns for core_clk and 2.969 ns for reg_clk. The
+coarse trim was tried on it three times, each from the routed database.
+
+8.1 Clock nets held as fixed wiring
+-----------------------------------
+
+The detailed router keeps a net whose wire is encoded FIXED and routes
+around it. A script outside the flow wrote every clock net's wire again with
+that wire type, shape for shape, and back (the Tcl binding of the wire
+decoder has no getRect, so patch rectangles were read from the wire's data
+words). On the routed database of a clean build of commit 76891ee the round
+trip over all 3,738 clock nets gave encodings equal to the original.
+
+======================================================  ====================
+Run on that routed database                             Result
+======================================================  ====================
+No change, 35 trunk nets fixed, detailed route          0 of 35 trunk nets
+                                                        changed, no marker
+40 leaves to sg13g2_buf_2 and their 50 nets' wires      0 trunk nets changed,
+destroyed, 3,663 clock nets fixed (wire box clear of    0 markers after 4
+the changed cells)                                      iterations
+======================================================  ====================
+
+In the flow, the first coarse trial of D13 with every routed clock net fixed
+(1,377 buffers re-mastered, 1,863 nets without wires) kept 32 markers, 29 of
+them Metal2 shorts between fixed and rerouted clock nets at re-mastered
+buffers, so a clock net was then held only where its wire's box cleared
+every changed cell by 1 um. With that rule the first trial routed clean.
+The second trial, however, left 19 clock nets without a wire and no marker,
+and an earlier run of the same code had measured a reg_clk mean of
+2.8158 ns in its third trial against the timer's 2.9650 ns, because 18
+reg_clk and leaf nets had no wire and hence no parasitics. The router keeps
+a net's fixed state from one call to the next within a session: nets held in
+one trial and destroyed in the next were never routed, and a second route
+with nothing held left 2,327 nets, those held in its own first attempt,
+without a wire, which stopped the stage. Holding wires fixed therefore
+serves only the first detailed route of a session, and the flow is back to
+the rule of section 7.2 (commit 12b0d39).
+
+8.2 Trunk levels in the coarse mix
+----------------------------------
+
+The trunk top alone left D13's first coarse step 17.6 ps above its aim
+(3.0666 ns against 3.0490 ns in the second trial), with no branch buffer
+left to bring it down. With the junctions and edge repeaters of the three
+fan-out levels below the first junction in the mix (commit faf84c9), the
+mix reached 3.0326 to 3.0347 ns on the timer toward its aim of 3.0340 ns,
+and the first trial came out at 3.0543 ns, 5.3 ps above the timer's
+3.0490 ns; reg_clk came out at 2.9576 ns against the timer's 2.9650 ns.
+The later trials of that run are void, since they were measured with nets
+unrouted (section 8.1).
