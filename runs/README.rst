@@ -37,6 +37,7 @@ D10    sign-off    +0.530    0         +0.045    0         0      856,540     po
 D11    sign-off    +0.474    0         -0.005    0         0      848,784     power.rst
 D12    repair      +0.483    0         +0.016    0         \-     \-          power.rst
 D12s   sign-off    +0.532    0         +0.028    0         0      848,858     power.rst
+D13    sign-off    +0.342    0         +0.050    0         0      853,784     power.rst
 =====  ==========  ========  ========  ========  ========  =====  ==========  ===========================
 
 Hold is not judged before the clock tree, because the clocks are still ideal.
@@ -182,3 +183,18 @@ ECO sign-off                  25 min
 Project checks                2 min
 R9 in all                     140 min
 ============================  ==========
+
+D13 is the RTL of release 1.2 with the four mends of the port faults (commit
+f782bee), built in this checkout's build folder at 8 threads: from
+synthesis to the routed database at commit f782bee, and from there with
+``make final views TRIM_TRIALS=0`` at commit 12b0d39, that is without the
+clock arrival trim (runs/power.rst, section 8). The stages up to routing
+read no file that changed between the two commits. It was judged by
+``signoff run signoff/rda_ctb.toml -j 9``, which ended in SIGNOFF FAIL on the
+hand-off views and on three figures of the record check. The project's
+checks passed (check_cells, hold_share 0.22%, clock_report at both corners,
+check_floorplan, the scan shift simulation, the four-state check and
+``make hold-share-faults``). views/ then took D13's timing models, and
+signoff/pending lists the six rows that remained; a second run of the
+command on the same results with them is given in the README.
+

@@ -9,90 +9,77 @@ An AXI4-Lite port at half the core clock holds the enables, SYNC and the error
 counters. The block is built flat in IHP SG13G2 at 140 MHz from the approved
 cell list, with an L-shaped outline.
 
-![Routed layout, build D12s](runs/rda_ctb_layout.png)
+![Routed layout, build D13](runs/rda_ctb_layout.png)
 
 Release 1.1 is the current release (commit 007b0b1, run R9). Release 1.2,
-which recovers power, is built but not recorded or released. Its RTL gates
-the aligners' SYNC search registers and loads their word registers only
-with a word, which cuts the toggles at 1,728 deskew entries (design
-specification, section 2.3; runs/power.rst). The layout is rebuilt from
-synthesis on release 1.0's outline, pins, macro placement and power grid. A
-trim in two steps, around the repair stage, changes clock buffer masters so
-that the mean clock arrivals come back to those of release 1.0's hand-off
-SDC, and with them the SDC itself (design specification, section 2.6); it
-has not yet reached them.
+which recovers power and mends four faults at the ports (design review E-2
+to E-5), is built but not recorded or released. Its RTL gates the aligners'
+SYNC search registers and loads their word registers only with a word,
+which cuts the toggles at 1,728 deskew entries (design specification,
+section 2.3; runs/power.rst). The layout is rebuilt from synthesis on
+release 1.0's outline, pins, macro placement and power grid. A trim in two
+steps, around the repair stage, changes clock buffer masters so that the
+mean clock arrivals come back to those of release 1.0's hand-off SDC, and
+with them the SDC itself (design specification, section 2.6); it has not yet
+reached them.
 
-Build D11 (commit 441f1d8's flow, built in a scratch results folder of this
-checkout and judged by `signoff run signoff/rda_ctb.toml`) uses 37.12 mW on
-the sign-off workload against 47.25 mW in release 1.1, 21.4% less, of which
-the clock tree takes 11.90 mW (1.1: 15.29 mW). Against D10, the first build
-of this RTL, it holds the clock trunk to Metal4 and Metal5, routes again any
-net whose extraction shows a gap, and places the south strip lower, which
-is now routed at 52.91% (D10: 60.11%). Its sign-off ends in SIGNOFF FAIL on
-two groups, both listed in signoff/pending. The hand-off SDCs differ from
-release 1.0's in core_clk's figures only: its mean arrival came out at
-3.038 ns against 3.053 ns (reg_clk 2.965 ns, met). And one hold endpoint at
-the fast corner misses by 5 ps in all three modes, because the trim stage
-changes clock buffer masters after the repair stage has fixed hold. The
-record check fails on the power and on the count of excepted endpoints,
-which release 1.2 changes by design. Every project check passes on D11.
+Build D13 is the layout of the mended RTL (commit 12b0d39's flow, built in
+this checkout's build folder with `make final views TRIM_TRIALS=0`, that is
+without the trim, and judged by `signoff run signoff/rda_ctb.toml`). Every
+group of the sign-off passes except the hand-off views: the three SDCs,
+whose mean clock arrivals came out at 2.902 ns (core_clk) and 2.969 ns
+(reg_clk) against release 1.0's 3.053 and 2.965 ns, and the timing models,
+which views/ now takes from D13. Every project check passes (check_cells,
+hold_share 0.22%, clock_report at both corners, check_floorplan, the scan
+shift simulation and the four-state check). D13 was built without the trim
+because the trim's detailed routes on D13 first left nets without a wire
+and then stopped (runs/power.rst, section 8), and a trim run from the
+routed database takes longer than the time left for this build. Release 1.2
+is therefore not cut.
 
-Build D12 (commits 0650e97 and f3690ba, runs/power.rst, section 7) moved the
-coarse part of the trim ahead of the repair stage and found why the trim
-does not converge: every detailed route on a routed database changes trunk
-wires. With the trunk rule on, the router takes apart trunk wires to mend
-spacing faults in its own trunk and leaves gaps (17 of 35 trunk nets after a
-route with no change at all); with the rule off during the route, as the
-flow now sets it, it rewires them at the default width. The repair stage
-therefore moved the mean core_clk arrival by -48 ps with the rule on and
-by +139 to +146 ps with it off, without changing a clock cell. Its scratch build D12s, judged by
-`signoff run signoff/rda_ctb.toml`, uses 37.14 mW (clock tree 11.93 mW),
-meets setup (+0.532 ns) and hold (+0.028 ns at the fast corner), and passes
-every project check; its sign-off fails on the hand-off SDCs, whose mean
-arrivals came out at 3.043 ns (core_clk) and 2.991 ns (reg_clk) against
-3.053 and 2.965 ns, and on three pending rows of D11's hold miss that no
-longer fails, and is open on the record. Release 1.2 is
-therefore not cut.
+Earlier builds of release 1.2's power RTL (before the mends) are in
+runs/power.rst: D11 (37.12 mW, core_clk mean 15 ps short) and D12s
+(37.14 mW, hold met, means 10 and 26 ps off), the first builds with the
+trim.
 
 ## Targets and results
 
 The table gives each target of the specification against the figures of
-build D11 (release 1.2's RTL, not released), and of release 1.1's run R9
-where they differ.
+build D13 (release 1.2's RTL with the mends, built without the trim, not
+released), and of release 1.1's run R9 where they differ.
 
-| Target | Specification | D11 (1.2, not released) | R9 (release 1.1) |
+| Target | Specification | D13 (1.2, not released) | R9 (release 1.1) |
 |---|---|---|---|
-| Workload power, typical corner | goal of 1.2: <= 40.2 mW | 37.12 mW | 47.25 mW |
-| Clock tree power | none | 11.90 mW | 15.29 mW |
-| Core clock, setup at slow, 1.08 V, 125 C | 7.14 ns, WNS >= 0 | +0.474 ns | +0.440 ns |
-| Hold at slow and fast corners | >= 0 | +0.052 ns slow, -0.005 ns fast (one endpoint, pending) | +0.163 ns, +0.039 ns |
+| Workload power, typical corner | goal of 1.2: <= 40.2 mW | 38.02 mW | 47.25 mW |
+| Clock tree power | none | 13.11 mW | 15.29 mW |
+| Core clock, setup at slow, 1.08 V, 125 C | 7.14 ns, WNS >= 0 | +0.342 ns | +0.440 ns |
+| Hold at slow and fast corners | >= 0 | +0.160 ns slow, +0.050 ns fast | +0.163 ns, +0.039 ns |
 | Latency, last frame word to first beat | <= 14 cycles | 11 cycles | 11 cycles |
 | Cycles from first to last beat of a window | <= 512 | 512 | 512 |
 | Die area (bounding box of the L) | <= 3,148,000 um2 | 3,147,476 um2 (2135.04 x 1474.20 um) | same |
-| Utilization at floorplan | 52% | 52.35% | 52.2% (R8) |
-| Region densities | under 60% | 54.77% worst routed (west lower leg); south strip 52.91% | 58.9% worst (R8) |
-| Cells | 31,000 planned | 36,902 after synthesis | 36,726 |
-| Scan chains | 8, within 5% | 8 of 962 to 963 flip-flops, shift simulation passes | same |
+| Utilization at floorplan | 52% | 52.22% | 52.2% (R8) |
+| Region densities | under 60% | 55.41% worst routed (west lower leg); south strip 52.85% | 58.9% worst (R8) |
+| Cells | 31,000 planned | 36,421 after synthesis | 36,726 |
+| Scan chains | 8, within 5% | 8 of 963 to 964 flip-flops, shift simulation passes | same |
 | Off-list instances | none | none in the final database (check_cells) | none |
-| Hold buffers | under 8% of cell area | 0.21% | 0.27% |
-| Clock tree, slow corner | skew <= 0.8 ns, insertion <= 4.0 ns | skew 0.477 ns (clock_report), mean arrival 3.038 ns | 0.578 ns, 3.395 ns |
-| Clock slew, typical corner | <= 150 ps | 66.9 ps worst | 63.7 ps |
-| Port skew to the mean arrival | <= 0.5 ns | 0.194 ns | 0.302 ns |
-| Static IR drop | within 2% a rail | 0.093% worst rail (1.12 mV) | 0.080% |
+| Hold buffers | under 8% of cell area | 0.22% (260 buffers, repair_timing's and the repair stage's endpoint chains counted) | 0.27% |
+| Clock tree, slow corner | skew <= 0.8 ns, insertion <= 4.0 ns | skew 0.546 ns (clock_report), mean arrival 2.902 ns | 0.578 ns, 3.395 ns |
+| Clock slew, typical corner | <= 150 ps | 60.3 ps worst | 63.7 ps |
+| Port skew to the mean arrival | <= 0.5 ns | 0.209 ns | 0.302 ns |
+| Static IR drop | within 2% a rail | 0.077% worst rail (0.92 mV) | 0.080% |
 | Fanout 8, slew, capacitance | Liberty and SDC limits | met | met |
 | DRC, LVS, antennas | clean | clean | clean |
 | Equivalence, gate-level simulation | pass | pass | pass |
-| Bench, coverage | every run passes, 90% lines and branches | 12 runs pass, 99.757% lines, 98.947% branches | 99.75%, 98.94% |
+| Bench, coverage | every run passes, 90% lines and branches | 12 runs pass, 99.76% lines, 98.97% branches | 99.75%, 98.94% |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | same |
-| LEF, pin tables, hand-off SDCs | equal to release 1.0's | LEF and pin tables equal; SDCs differ in core_clk's mean arrival (3.038 against 3.053 ns) | equal |
+| LEF, pin tables, hand-off SDCs | equal to release 1.0's | LEF and pin tables equal; SDCs differ in the mean arrivals (core_clk 2.902 against 3.053 ns, reg_clk 2.969 against 2.965 ns) | equal |
 
-Setup at D11 is better than at R9, and no slack was given up for power. The
-worst hold path, at the fast corner, runs from banks[2].bank.write_data[44]
-to the scan data input of reader.skid1_beat[67], at -0.005 ns. On D12s
-(runs/power.rst, section 7), where the repair stage ran after the coarse
-trim, hold is +0.028 ns at the fast corner and setup +0.532 ns; its other
-figures are within a few per cent of D11's (37.14 mW), except the clock
-slew, 83.9 ps.
+Setup at D13 is 0.19 ns under D12s's (+0.532 ns). Its worst path runs from
+banks[0].bank.read_address[7] to read_address[4], launched on one half of
+the clock trunk and captured on the other, in a placement that the mended
+RTL changed; the record check's tolerance of 0.143 ns on setup is therefore
+missed and listed in signoff/pending. The worst hold path is at the fast
+corner, +0.050 ns.
 
 ## RTL
 
@@ -115,6 +102,10 @@ word gate (design specification, section 2.3). The breakdown of release 1.1
 that called for each of them is in runs/power.rst. Commit f782bee mends four
 faults at the ports in header_decoder and bank_reader (design review E-2 to
 E-5), and the bench has a case for each that fails on the RTL before it.
+These mends are built from synthesis in a new layout, so no ECO carries
+them. The scripts in eco/ are those of release 1.1's functional ECO on
+release 1.0's layout; they stay outside the build and CI and run at commit
+007b0b1, whose Makefile holds their rules (doc/release.rst).
 
 ## Building and testing
 
@@ -165,24 +156,32 @@ result in it is rebuilt from the committed files.
 
 ## Open items
 
-signoff/pending holds five rows, with D12s's figures: the three hand-off
-SDCs and the two figures of the record check. D11's hold miss no longer
-fails on D12s, and its rows are gone. Release 1.2 is not cut until they are closed. Further points, written
-down plainly:
+signoff/pending holds six rows, with D13's figures: the three hand-off
+SDCs, and the power, the count of excepted endpoints and the setup slack of
+the record check. Release 1.2 is not cut until they are closed. Further
+points, written down plainly:
 
 - The trim (design specification, section 2.6) reached reg_clk's arrival
   within 0.12 ps on D11 but left core_clk 15.4 ps early; on D12 neither
-  clock reached its figure. Every detailed route on a routed database
-  changes trunk wires (runs/power.rst, section 7): with the trunk rule on,
-  the router leaves gaps in trunk wires that it takes apart (17 of 35 nets
-  after a route with no change), which the open check routes again; with
-  the rule off, as the flow now sets it for the repair and trim stages, it
-  rewires them at the default width. The repair stage then moved the mean
-  core_clk arrival by -48 ps or by +139 to +146 ps. The trunk top's steps (27 to
-  85 ps apart) are too coarse for what the branch buffers leave, and
-  reg_clk's mixes missed the timer by up to 22 ps. The next attempt holds the
-  trunk wires fixed during those routes and adds the second junction level
-  to the trunk-top knob.
+  clock reached its figure, and D13 was built without it. Every detailed
+  route on a routed database changes trunk wires (runs/power.rst, section
+  7): with the trunk rule on, the router leaves gaps in trunk wires that it
+  takes apart (17 of 35 nets after a route with no change), which the open
+  check routes again; with the rule off, as the flow sets it for the repair
+  and trim stages, it rewires them at the default width, and the repair
+  stage moved the mean core_clk arrival by -48 ps or by +139 to +146 ps.
+  Holding the clock nets' wires as FIXED wiring kept the trunk whole in a
+  first route, but the router carries a net's fixed state into its next
+  call in the same session and then left nets without a wire
+  (runs/power.rst, section 8), so it was taken out again. It would serve
+  with each detailed route in an OpenROAD session of its own. The trunk
+  levels below the trunk top now give the coarse mix steps of about 1 ps.
+  reg_clk's mixes missed the timer by up to 22 ps on D12 and by 7 to 11 ps
+  on D13.
+- A trim build of D13's routed database with the flow of commit 12b0d39 (6
+  threads, a copy of the build folder) was still running when these figures
+  were written; its coarse step ended at 3.0493 ns (core_clk, aim
+  3.049 ns) and 2.9756 ns (reg_clk).
 - An incremental global route that held the repair stage's nets to Metal2
   and Metal3 gave more shorts on Metal4 and Metal5, and one around each trim
   trial rerouted no net and broke the next trial's guides (DRT-0218); both
@@ -194,12 +193,12 @@ down plainly:
   at the wide width was not measured.
 - Release 1.2's record run and its release run (two clean builds, then
   `make signoff SIGNOFF_FLAGS=--release`) have not been made. views/ holds
-  D12s's timing models (runs/README.rst says how D12s was built).
+  D13's timing models (runs/README.rst says how D13 was built).
 - Lever L3 (leaves sg13g2_buf_2, branch buffers sg13g2_buf_4) saved 2.09 mW
   more at the clock tree stage but cost 0.21 ns of setup at global route
   (runs/power.rst). The taps are still balanced with delay stages, the SRAM
-  clock advance is 1.069 to 1.323 ns at the slow corner on D12s
-  (5_3_trim_sram_clock.txt), and the reset still reaches
+  clock advance is 0.954 to 1.321 ns at the slow corner on D13
+  (clock_report), and the reset still reaches
   its flip-flops through chains of sg13g2_buf_1, as the points below give
   for earlier runs.
 
