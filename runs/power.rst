@@ -596,3 +596,58 @@ and the first trial came out at 3.0543 ns, 5.3 ps above the timer's
 3.0490 ns; reg_clk came out at 2.9576 ns against the timer's 2.9650 ns.
 The later trials of that run are void, since they were measured with nets
 unrouted (section 8.1).
+
+8.3 The trim with the rule of section 7.2
+-----------------------------------------
+
+A copy of D13's build folder at the routed database was built on with the
+flow of commit 12b0d39 at 6 threads, with the trim (trunk levels in the
+coarse mix, trunk rule off the routed trunk during each detailed route).
+
+==================  ============  ============  ===========  ============
+Clock               Routed        Coarse step   Repair       Aim, fine
+==================  ============  ============  ===========  ============
+core_clk            2.8344 ns     3.0493 ns     3.1482 ns    3.053 ns
+reg_clk             2.9689 ns     2.9756 ns     2.9779 ns    2.965 ns
+==================  ============  ============  ===========  ============
+
+The coarse step's four trials ended 0.3 ps from core_clk's aim of
+3.049 ns and 10.6 ps above reg_clk's target. The repair stage (two rounds,
+311 buffers added, setup +0.498 ns, hold +0.048 ns at the fast corner) then
+moved core_clk by +99 ps without changing a clock cell, as on D12. Its fine
+step planned 1,878 buffer changes for a timer mean of 3.1118 ns in its first
+trial, still 59 ps above the target. The build had not reached the final
+stage when D13's sign-off was committed, and it is not used.
+
+8.4 Sign-off of D13
+-------------------
+
+D13 itself was built without the trim (``make final views TRIM_TRIALS=0``).
+Its routed database read 2.834 ns for core_clk and 2.969 ns for reg_clk,
+and the repair stage moved core_clk to 2.902 ns (+68 ps) without changing a
+clock cell; the hand-off SDC gives 2.902 and 2.969 ns. The repair stage took
+setup from +0.070 to +0.342 ns and fast hold
+from -0.030 to +0.050 ns in two rounds (199 buffers, 40 pin buffers, no
+endpoint chain).
+
+==========================  =========  =========
+Figure                      D12s       D13
+==========================  =========  =========
+Workload power              37.14 mW   38.02 mW
+Clock tree power            11.93 mW   13.11 mW
+Setup, slow corner          +0.532 ns  +0.342 ns
+Hold, fast corner           +0.028 ns  +0.050 ns
+core_clk skew, slow corner  0.501 ns   0.546 ns
+Clock slew, typical         83.9 ps    60.3 ps
+Port skew                   0.171 ns   0.209 ns
+Mean arrival, core_clk      3.043 ns   2.902 ns
+Mean arrival, reg_clk       2.991 ns   2.969 ns
+Hold buffers                0.24%      0.22%
+South strip, routed         52.94%     52.85%
+==========================  =========  =========
+
+The clock tree of D13 takes 1.18 mW more than D12s's, since no buffer was
+made smaller by the trim. The sign-off ended in SIGNOFF FAIL on the hand-off
+views (the timing models then in views/ were D12s's, and the three SDCs) and
+on the record check (power, excepted endpoints and setup slack). views/ took
+D13's timing models, and signoff/pending lists the other six rows.

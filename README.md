@@ -26,10 +26,13 @@ reached them.
 Build D13 is the layout of the mended RTL (commit 12b0d39's flow, built in
 this checkout's build folder with `make final views TRIM_TRIALS=0`, that is
 without the trim, and judged by `signoff run signoff/rda_ctb.toml`). Every
-group of the sign-off passes except the hand-off views: the three SDCs,
-whose mean clock arrivals came out at 2.902 ns (core_clk) and 2.969 ns
-(reg_clk) against release 1.0's 3.053 and 2.965 ns, and the timing models,
-which views/ now takes from D13. Every project check passes (check_cells,
+group of the sign-off passes except two. The hand-off views failed: the
+timing models, which views/ now takes from D13, and the three SDCs, whose
+mean clock arrivals came out at 2.902 ns (core_clk) and 2.969 ns (reg_clk)
+against release 1.0's 3.053 and 2.965 ns. The record check failed on the
+power and the count of excepted endpoints, which release 1.2 changes by
+design, and on the setup slack (+0.342 ns against the record's 0.496 ns,
+with a tolerance of 0.143 ns). Every project check passes (check_cells,
 hold_share 0.22%, clock_report at both corners, check_floorplan, the scan
 shift simulation and the four-state check). D13 was built without the trim
 because the trim's detailed routes on D13 first left nets without a wire
@@ -179,9 +182,11 @@ points, written down plainly:
   reg_clk's mixes missed the timer by up to 22 ps on D12 and by 7 to 11 ps
   on D13.
 - A trim build of D13's routed database with the flow of commit 12b0d39 (6
-  threads, a copy of the build folder) was still running when these figures
-  were written; its coarse step ended at 3.0493 ns (core_clk, aim
-  3.049 ns) and 2.9756 ns (reg_clk).
+  threads, a copy of the build folder) ended its coarse step at 3.0493 ns
+  (core_clk, aim 3.049 ns) and 2.9756 ns (reg_clk); its repair stage then
+  moved core_clk by +99 ps, and the fine step's first plan stayed 59 ps
+  above the target (runs/power.rst, section 8.3). It had not reached the
+  final stage when D13 was committed and is not used.
 - An incremental global route that held the repair stage's nets to Metal2
   and Metal3 gave more shorts on Metal4 and Metal5, and one around each trim
   trial rerouted no net and broke the next trial's guides (DRT-0218); both
