@@ -397,8 +397,16 @@ takes trunk wires apart to mend spacing faults that it finds in its own
 trunk and leaves gaps (17 of 35 trunk nets after a route with no change at
 all), and with the rule off, as flow/reroute.tcl now sets it for each
 detailed route of the repair and trim stages, it rewires them at the
-default width (+139 ps on core_clk over one repair stage). The trim has not
-yet reached the hand-off's figures; these are its open points.
+default width (+139 ps on core_clk over one repair stage).
+
+On build D13 (runs/power.rst, section 8) the trunk levels let the coarse
+step end 0.3 ps from its aim, and the repair stage then moved core_clk by
++99 ps. Clock wires held as FIXED wiring kept the trunk whole in a first
+detailed route, but the router carries a net's fixed state into its next
+call within a session and then left nets without a wire, so the flow does
+not hold them. The trim has not yet reached the hand-off's figures. The
+make variable TRIM_TRIALS sets the count of trials of both steps, and
+TRIM_TRIALS=0 builds the layout without the trim, as for D13.
 
 3 Floorplan
 ===========
