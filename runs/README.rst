@@ -195,6 +195,7 @@ hand-off views and on three figures of the record check. The project's
 checks passed (check_cells, hold_share 0.22%, clock_report at both corners,
 check_floorplan, the scan shift simulation, the four-state check and
 ``make hold-share-faults``). views/ then took D13's timing models, and
-signoff/pending lists the six rows that remained; a second run of the
-command on the same results with them is given in the README.
+signoff/pending lists the six rows that remained. A second run of the
+command on the same results with them ended in SIGNOFF OPEN (29 groups
+pass, rebuilt and record open on pending rows only).
 

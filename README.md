@@ -32,7 +32,10 @@ mean clock arrivals came out at 2.902 ns (core_clk) and 2.969 ns (reg_clk)
 against release 1.0's 3.053 and 2.965 ns. The record check failed on the
 power and the count of excepted endpoints, which release 1.2 changes by
 design, and on the setup slack (+0.342 ns against the record's 0.496 ns,
-with a tolerance of 0.143 ns). Every project check passes (check_cells,
+with a tolerance of 0.143 ns). A second run of the command on the same
+results, with D13's timing models in views/ and those six misses in
+signoff/pending, ended in SIGNOFF OPEN: 29 groups pass and the two others
+are open on pending rows only. Every project check passes (check_cells,
 hold_share 0.22%, clock_report at both corners, check_floorplan, the scan
 shift simulation and the four-state check). D13 was built without the trim
 because the trim's detailed routes on D13 first left nets without a wire
