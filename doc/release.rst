@@ -165,4 +165,4 @@ recovers power and mends four faults at the ports (design review E-2 to
 E-5, commit f782bee), is not yet released. Its state is given in the README
 and in runs/power.rst. It keeps
 release 1.0's abstract, pin tables and hand-off SDCs, which views/ now holds
-together with the timing models of build D12s (runs/README.rst).
+together with the timing models of build D13 (runs/README.rst).

@@ -128,6 +128,7 @@ shift simulation and the four-state check.
 | `make place` | Synthesis, floorplan and placement into build/rda_ctb |
 | `make ci` | The checks of continuous integration |
 | `make signoff` | The flow to GDS with the clock arrival trim, the views, `signoff run` and the project's checks |
+| `make final views TRIM_TRIALS=0` | The layout without the clock arrival trim, as build D13 was made (design specification, section 2.6) |
 | `make views` | The hand-off views of the final database (doc/integration.rst) |
 | `make views-copy` | The views that are committed under views/ |
 | `make runs-picture`, `make runs-congestion` | The pictures under runs/ |
