@@ -5,7 +5,7 @@
 module axil_regfile (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        core_in_reset,
+  input  logic        core_reset_lead,
 
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
@@ -30,6 +30,13 @@ module axil_regfile (
   output logic [11:2] rd_addr,
   input  logic [31:0] rd_data
 );
+
+  // core_reset_lead rises two core cycles before the core enters reset
+  // and falls as it leaves reset. The ready outputs are registers on this
+  // clock, so they fall at the first edge that samples core_reset_lead
+  // high, which is never later than the core's entry into reset: the last
+  // transfer that a ready raised before then lets through is taken while
+  // the core is still out of reset, and ends with SLVERR.
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -85,8 +92,8 @@ module axil_regfile (
       s_axi_awready <= 1'b0;
       s_axi_wready  <= 1'b0;
     end else begin
-      s_axi_awready <= s_axi_awvalid & s_axi_wvalid & ~s_axi_awready & ~write_busy & ~core_in_reset;
-      s_axi_wready  <= s_axi_awvalid & s_axi_wvalid & ~s_axi_awready & ~write_busy & ~core_in_reset;
+      s_axi_awready <= s_axi_awvalid & s_axi_wvalid & ~s_axi_awready & ~write_busy & ~core_reset_lead;
+      s_axi_wready  <= s_axi_awvalid & s_axi_wvalid & ~s_axi_awready & ~write_busy & ~core_reset_lead;
     end
   end
 
@@ -111,13 +118,13 @@ module axil_regfile (
       s_axi_bresp  <= RESP_OKAY;
     end else if (write_take) begin
       write_step   <= 1'b1;
-      write_error  <= write_refused | core_in_reset;
-      wr_strobe    <= ~write_refused & ~core_in_reset;
+      write_error  <= write_refused | core_reset_lead;
+      wr_strobe    <= ~write_refused & ~core_reset_lead;
     end else if (write_step) begin
       write_step   <= 1'b0;
       wr_strobe    <= 1'b0;
       s_axi_bvalid <= 1'b1;
-      s_axi_bresp  <= (write_error | core_in_reset) ? RESP_SLVERR : RESP_OKAY;
+      s_axi_bresp  <= (write_error | core_reset_lead) ? RESP_SLVERR : RESP_OKAY;
     end else if (s_axi_bready) begin
       s_axi_bvalid <= 1'b0;
     end
@@ -139,7 +146,7 @@ module axil_regfile (
     if (!rst_n)
       s_axi_arready <= 1'b0;
     else
-      s_axi_arready <= s_axi_arvalid & ~s_axi_arready & ~read_busy & ~core_in_reset;
+      s_axi_arready <= s_axi_arvalid & ~s_axi_arready & ~read_busy & ~core_reset_lead;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -160,11 +167,11 @@ module axil_regfile (
       s_axi_rdata  <= '0;
     end else if (read_take) begin
       read_step    <= 1'b1;
-      read_error   <= ~readable(s_axi_araddr[11:2]) | core_in_reset;
+      read_error   <= ~readable(s_axi_araddr[11:2]) | core_reset_lead;
     end else if (read_step) begin
       read_step    <= 1'b0;
       s_axi_rvalid <= 1'b1;
-      if (read_error || core_in_reset) begin
+      if (read_error || core_reset_lead) begin
         s_axi_rresp <= RESP_SLVERR;
         s_axi_rdata <= '0;
       end else begin

@@ -80,6 +80,8 @@ module bank_reader (
 
   logic        last_valid;
   logic [15:0] last_window;
+  logic        prior_valid;
+  logic [15:0] prior_window;
 
   logic        address_valid;
   logic [4:0]  address_bin;
@@ -103,17 +105,17 @@ module bank_reader (
   logic [3:0] lost_now;
   logic       stop_now;
 
-  // A front end never returns to an earlier window number, so a close of
-  // a window at or before the last started one in modulo-2^16 order closes
-  // a window that the reader has started or emitted: it is late.
-  logic [15:0] window_ahead [CHIPS];
-
+  // A close is late when its window is one of the last two that the reader
+  // started (5.6): a chip that timed out in a window, or that ran one window
+  // ahead on a miscorrected header, closes at most the last two started
+  // windows again. Any other number is a new window, also one that lies
+  // below the last started one after a front-end restart.
   always_comb begin
     for (int c = 0; c < CHIPS; c++) begin
-      window_ahead[c] = closed_window[c] - last_window;
-      takeback[c]     = close_valid[c] & held[c];
-      late[c]         = close_valid[c] & last_valid
-                      & ((window_ahead[c] == 16'd0) | window_ahead[c][15]);
+      takeback[c] = close_valid[c] & held[c];
+      late[c]     = close_valid[c]
+                  & ((last_valid & (closed_window[c] == last_window))
+                   | (prior_valid & (closed_window[c] == prior_window)));
     end
   end
 
@@ -279,7 +281,7 @@ module bank_reader (
   end
 
   // ----------------------------------------------------------------
-  // Last started window
+  // Last two started windows
   // ----------------------------------------------------------------
 
   logic last_window_clk;
@@ -292,14 +294,18 @@ module bank_reader (
   );
 
   always_ff @(posedge last_window_clk) begin
-    last_window <= target_window;
+    last_window  <= target_window;
+    prior_window <= last_window;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      last_valid <= 1'b0;
-    else if (start)
-      last_valid <= 1'b1;
+    if (!rst_n) begin
+      last_valid  <= 1'b0;
+      prior_valid <= 1'b0;
+    end else if (start) begin
+      last_valid  <= 1'b1;
+      prior_valid <= last_valid;
+    end
   end
 
   // ----------------------------------------------------------------

@@ -54,13 +54,19 @@ module rda_ctb #(
   // Resets
   // ----------------------------------------------------------------
 
+  // The core enters reset two core cycles after the register port stops
+  // taking transfers (core_lead_n), so that a transfer taken at the last
+  // reg_clk edge before the port stops finds the core out of reset, and
+  // both leave reset together.
   logic core_reset_n;
+  logic core_lead_n;
   logic reg_reset_n;
 
-  reset_sync core_reset_sync (
+  reset_sync #(.LAG(2)) core_reset_sync (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
     .scan_mode  (scan_mode),
+    .lead_rst_n (core_lead_n),
     .sync_rst_n (core_reset_n)
   );
 
@@ -68,6 +74,7 @@ module rda_ctb #(
     .clk        (reg_clk),
     .rst_n      (reg_rst_n),
     .scan_mode  (scan_mode),
+    .lead_rst_n (),
     .sync_rst_n (reg_reset_n)
   );
 
@@ -82,30 +89,30 @@ module rda_ctb #(
   logic [31:0] rd_data;
 
   axil_regfile regfile (
-    .clk           (reg_clk),
-    .rst_n         (reg_reset_n),
-    .core_in_reset (~core_reset_n),
-    .s_axi_awvalid (s_axi_awvalid),
-    .s_axi_awready (s_axi_awready),
-    .s_axi_awaddr  (s_axi_awaddr),
-    .s_axi_wvalid  (s_axi_wvalid),
-    .s_axi_wready  (s_axi_wready),
-    .s_axi_wdata   (s_axi_wdata),
-    .s_axi_bvalid  (s_axi_bvalid),
-    .s_axi_bready  (s_axi_bready),
-    .s_axi_bresp   (s_axi_bresp),
-    .s_axi_arvalid (s_axi_arvalid),
-    .s_axi_arready (s_axi_arready),
-    .s_axi_araddr  (s_axi_araddr),
-    .s_axi_rvalid  (s_axi_rvalid),
-    .s_axi_rready  (s_axi_rready),
-    .s_axi_rdata   (s_axi_rdata),
-    .s_axi_rresp   (s_axi_rresp),
-    .wr_strobe     (wr_strobe),
-    .wr_addr       (wr_addr),
-    .wr_data       (wr_data),
-    .rd_addr       (rd_addr),
-    .rd_data       (rd_data)
+    .clk             (reg_clk),
+    .rst_n           (reg_reset_n),
+    .core_reset_lead (~core_lead_n),
+    .s_axi_awvalid   (s_axi_awvalid),
+    .s_axi_awready   (s_axi_awready),
+    .s_axi_awaddr    (s_axi_awaddr),
+    .s_axi_wvalid    (s_axi_wvalid),
+    .s_axi_wready    (s_axi_wready),
+    .s_axi_wdata     (s_axi_wdata),
+    .s_axi_bvalid    (s_axi_bvalid),
+    .s_axi_bready    (s_axi_bready),
+    .s_axi_bresp     (s_axi_bresp),
+    .s_axi_arvalid   (s_axi_arvalid),
+    .s_axi_arready   (s_axi_arready),
+    .s_axi_araddr    (s_axi_araddr),
+    .s_axi_rvalid    (s_axi_rvalid),
+    .s_axi_rready    (s_axi_rready),
+    .s_axi_rdata     (s_axi_rdata),
+    .s_axi_rresp     (s_axi_rresp),
+    .wr_strobe       (wr_strobe),
+    .wr_addr         (wr_addr),
+    .wr_data         (wr_data),
+    .rd_addr         (rd_addr),
+    .rd_data         (rd_data)
   );
 
   // ----------------------------------------------------------------

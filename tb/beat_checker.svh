@@ -48,12 +48,12 @@ endfunction
 // ----------------------------------------------------------------------------
 
 function automatic void output_monitor(longint now);
-  if (now >= core_reset_from + 3 && now <= core_reset_to) begin
+  if (now >= core_reset_from + 4 && now <= core_reset_to + 1) begin
     if (out_valid !== 1'b0) bench_error("out_valid not low during core reset");
     prev_valid = 0;
     return;
   end
-  if (!outputs_judged || now < core_reset_from + 3 || now <= core_reset_to + 1) begin
+  if (!outputs_judged || now < core_reset_from + 4 || now <= core_reset_to + 1) begin
     prev_valid = 0;
     return;
   end
