@@ -245,10 +245,12 @@ window when every one of its 32 bins was written under an accepted header. A
 channel that is not complete reads as 10 in every bin, or 11 if its header was
 dropped in that window, so a channel cut off mid-packet never shows data from
 an older window. A header dropped by the window check is counted in DROP but
-marks no channel as dropped. The channels of a packet group with no valid
-header read as lost (11) in the window being written. After a group-7 close
-they read as no sample (10) in the next window. A window adopted by the
-two-group rule of section 4.3 starts with no channel complete or dropped.
+marks no channel as dropped. A lane whose valid header names another group or
+window than the release's first valid header is dropped and reads as lost
+(11). The channels of a packet group with no valid header read as lost (11) in
+the window being written. After a release of group 7 they read as no sample
+(10) in the next window. A window adopted by the two-group rule of section 4.3
+starts with no channel complete or dropped.
 
 4.5 Vector output
 -----------------

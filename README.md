@@ -236,11 +236,6 @@ points, written down plainly:
   close of a window that was dropped whole and never started, where
   interface section 4.5 counts only windows that the reader started or
   emitted. No bench case covers either.
-- A lane whose valid header fails the window check against the release's
-  first valid header (another window or group) is marked lost (11), where
-  interface section 4.4 marks nothing for a header dropped by the window
-  check. It was seen in a scratch simulation of the chips case of design
-  review E-3 with out_ready high; no bench case shows it. RTL unchanged.
 - The RTL keeps some banks held longer than section 4.7 gives (chips 0 and 1
   after a cut at beat 8 or later, every chip after a cut at beat 0), until the
   cycle after the window ends. This cannot be seen at the ports.
