@@ -90,3 +90,72 @@ scratch simulation with the jump compressed to 40,000 windows emitted three of
 five windows with LATE at 8. A faithful case needs about 33,000 windows of
 simulation, so the bench has none. The case of E-5 depends on the exact cycle
 of the read pipeline.
+
+5 Late rule after a restart and the core reset's entry
+======================================================
+
+Two more faults were seen at the ports with input that the interface
+specification allows. Both are mended in the RTL of commit ce61495.
+
+A front end may restart after some window slots of idle words at a window
+number 32,768 or a few more above the last one it sent (interface
+specification, section 3.2). Each chip adopts the new window by the two-group
+rule and closes it, but bank_reader counted a close late when the closed window
+minus the last started one, modulo 2^16, was zero or at least 2^15. The last
+started window then stayed at the one before the restart, every close was late
+(LATE +4 a window) and no window left for 32,768 windows. A close is now late
+only when its window is one of the last two that the reader started. Section 4
+held that a case needed about 33,000 windows of simulation, but a restart
+reaches the fault within a few windows.
+
+The ready outputs of the register port are reg_clk registers, so a ready raised
+at the reg_clk edge before the port sees the synchronised core reset lets one
+transfer through at the next reg_clk edge. With the old RTL the core had then
+been in reset for one or two core cycles. reset_sync now holds the core out of
+reset for two more core cycles after the port stops, so the core enters reset
+at the fourth rising core_clk edge after core_rst_n falls, and both leave reset
+together. The response (SLVERR) and the ready timing are the same as before.
+At the ports the fault shows only through out_valid, which the core reset
+clears.
+
+Run windows now ends with a restart at window 800e after window 000e and one
+idle slot, and run chips with one at window 02f1 after window 82ee and three
+idle slots. Three windows follow each restart, and the case fails unless all
+three leave and LATE is unchanged. The first of them reads as no sample in
+channels 0 to 3, which the reference model expects. Run resets gains four core
+resets while a window leaves with out_ready high. A read or a write of SYNC is
+presented in the cycle after a reg_clk edge, and core_rst_n falls in the same
+cycle or one core cycle later. The port monitor fails any handshake that it
+sees after such a reset has cleared out_valid. The access itself must end with
+SLVERR, which both RTLs give.
+
+The bench was built with Verilator 5.046 at -O1 from this tree, once with the
+RTL of commit 3a9a379 (before the mends) and once with that of ce61495, and
+each of the 12 runs was run with seed 1. On the old RTL exactly the three runs
+below failed, with these first errors::
+
+  windows  ERROR cycle 18962: restart at window 800e after 000e: 0 of 3 windows
+           emitted
+  chips    ERROR cycle 18064: restart at window 02f1 after 82ee: 0 of 3 windows
+           emitted
+  resets   ERROR cycle 5609: register port takes a transfer after the core
+           reset has cleared out_valid
+
+The other errors of the two restart runs were LATE up by 12 in the same case
+and, at the end of the run, the three windows not emitted and the LATE
+counter. Run resets failed once in each of its
+four new cases (cycles 5609, 6507, 7405 and 8299) and nowhere else. On the
+mended RTL every run passed. The times below are those of one run alone on
+the scratch build, the best of three.
+
+=======  ==============  ==============  ================  ============
+Run      RTL of 3a9a379  RTL of ce61495  Cycles            Seconds
+=======  ==============  ==============  ================  ============
+windows  4 errors        pass            15,006 to 20,334  0.33 to 0.35
+chips    4 errors        pass            12,256 to 19,426  0.20 to 0.41
+resets   4 errors        pass            13,816 to 16,498  0.28 to 0.28
+=======  ==============  ==============  ================  ============
+
+Coverage, mutants and the sign-off command were not run on these cases. The
+bench checks out_valid low from the fourth cycle after core_rst_n falls, while
+the interface specification, section 5.6, still gives three cycles.

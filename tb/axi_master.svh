@@ -232,6 +232,8 @@ endtask
 always @(negedge core_clk) if (cycle % 2 == 1) begin
   bit in_core_reset;
   bit in_reg_reset;
+  bit core_cleared;
+  bit handshake;
 
   // The core reset reaches axil_regfile through the two stages of its
   // synchroniser, and the ready outputs follow on the next reg_clk edge.
@@ -243,6 +245,15 @@ always @(negedge core_clk) if (cycle % 2 == 1) begin
       bench_error("register port ready during a reset");
   if (outputs_judged && in_reg_reset && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
     bench_error("register port response valid during its reset");
+
+  // Transfer taken behind a core in reset
+  core_cleared = reset_in_emission && cycle > core_reset_from && cycle <= core_reset_to + 1 &&
+                 out_valid === 1'b0;
+  handshake    = (s_axi_awvalid && s_axi_awready === 1'b1) ||
+                 (s_axi_wvalid && s_axi_wready === 1'b1) ||
+                 (s_axi_arvalid && s_axi_arready === 1'b1);
+  if (outputs_judged && core_cleared && handshake)
+    bench_error("register port takes a transfer after the core reset has cleared out_valid");
 
   if (outputs_judged && !in_reg_reset && cycle > reg_reset_to + 6) begin
     if (axi_prev_bvalid && !axi_prev_bready && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== axi_prev_bresp))

@@ -5,6 +5,7 @@
 bit          outputs_judged;
 longint      core_reset_from;
 longint      core_reset_to;
+bit          reset_in_emission;
 
 int          beat_index;
 longint      first_beat_cycle;

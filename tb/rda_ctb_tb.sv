@@ -210,6 +210,11 @@ module rda_ctb_tb;
   // Called at a falling edge of core_clk: the reset is low for the next
   // length rising edges.
   task automatic core_reset_pulse(int length);
+    // A window that is leaving with out_ready free keeps out_valid high for
+    // at least one more vector, so out_valid low after this fall shows that
+    // the core's own reset has acted.
+    reset_in_emission = out_valid === 1'b1 && out_bin != 5'd31 && ready_low_percent == 0 &&
+                        !stall_armed;
     core_rst_n = 1'b0;
     core_reset_from = cycle;
     core_reset_to   = cycle + length;
@@ -274,6 +279,7 @@ module rda_ctb_tb;
 
     error_count       = 0;
     outputs_judged    = 0;
+    reset_in_emission = 0;
     core_reset_from   = 0;
     core_reset_to     = 0;
     reg_reset_from    = 0;

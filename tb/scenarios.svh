@@ -123,6 +123,7 @@ task automatic run_body();
   case (test_name)
     "link_errors":  body_link_errors();
     "skew":         body_skew();
+    "chips":        body_chips();
     "enables":      body_enables();
     "backpressure": body_backpressure();
     "windows":      body_windows();
@@ -302,7 +303,12 @@ function automatic void setup_chips();
       packet_length[6][chip][channel] = 5;
 
   setup_run_ahead();
+  append_restart(3, 3);
 endfunction
+
+task automatic body_chips();
+  restart_case();
+endtask
 
 // Chip 3 runs one window ahead in window RUN_AHEAD, after the plain window
 // 8. Its group-5 header on lane 0 carries two bit errors, and the one on
@@ -992,6 +998,65 @@ function automatic void setup_stalls();
 endfunction
 
 // ----------------------------------------------------------------------------
+// Front-end restart
+// ----------------------------------------------------------------------------
+
+// Every front end sends two whole windows, then only idle words for a number
+// of window slots, and then restarts at the window 32,768 + ahead after the
+// last one sent and counts on from it. The links stay locked. Section 3.2 of
+// the interface specification allows the restart as long as ahead is not
+// above the number of idle slots. The group-0 headers of the first new window
+// are dropped and group 1 adopts it (section 4.3), so its channels 0 to 3 read
+// as no sample. Every new window must leave, and none is late.
+localparam int RESTART_WINDOWS = 3;
+
+int restart_last;
+int restart_idle;
+
+function automatic void append_restart(int idle_slots, int ahead);
+  int first;
+
+  append_windows(2 + idle_slots + RESTART_WINDOWS, 30);
+  restart_idle = idle_slots;
+  restart_last = window_total - RESTART_WINDOWS - idle_slots - 1;
+  first        = restart_last + idle_slots + 1;
+
+  for (int n = restart_last + 1; n < first; n++)
+    for (int chip = 0; chip < CHIPS; chip++) window_active[n][chip] = 0;
+  for (int n = first; n < window_total; n++)
+    window_number[n] = window_number[restart_last] + 16'(32768 + ahead + n - first);
+endfunction
+
+task automatic restart_case();
+  logic [31:0] late_before;
+  logic [31:0] late_after;
+  int          seen_before;
+  int          emitted;
+  int          first;
+
+  first = restart_last + restart_idle + 1;
+  wait_cycle(latest_frame_end(restart_last) + 600);
+  read_register(A_LATE, late_before);
+  seen_before = windows_seen;
+
+  // The last new window has left its first beat by now
+  wait_cycle(latest_frame_end(window_total - 1) + 40);
+  read_register(A_LATE, late_after);
+  emitted = windows_seen - seen_before;
+  $display("restart at window %h after %h and %0d idle slots: %0d of %0d windows emitted, LATE +%0d",
+           window_number[first], window_number[restart_last], restart_idle, emitted,
+           RESTART_WINDOWS, late_after - late_before);
+  if (emitted != RESTART_WINDOWS)
+    bench_error($sformatf("restart at window %h after %h: %0d of %0d windows emitted",
+                          window_number[first], window_number[restart_last], emitted,
+                          RESTART_WINDOWS));
+  if (late_after != late_before)
+    bench_error($sformatf("restart at window %h after %h: LATE from %0d to %0d",
+                          window_number[first], window_number[restart_last], late_before,
+                          late_after));
+endtask
+
+// ----------------------------------------------------------------------------
 // Window tracking
 // ----------------------------------------------------------------------------
 
@@ -1062,6 +1127,8 @@ function automatic void setup_windows();
   // 8, and window 7 must leave whole.
   pin_gap(8, 0, 44);
   flip_word(14, group_slot(7, 3, 7) + PACKET_WORDS + 1, marker_flips(SYNC_DEFAULT));
+
+  append_restart(1, 0);
 endfunction
 
 function automatic void idle_packet(int n, int link, int g);
@@ -1093,6 +1160,7 @@ task automatic body_windows();
   write_at(word_cycle(9, 2, 3, 18), A_LINK_EN, 32'h0000_fffb);
   write_at(word_cycle(9, 2, 5, -13), A_LINK_EN, 32'h0000_ffff);
   cut_before_samples(13, 1);
+  restart_case();
 endtask
 
 // ----------------------------------------------------------------------------
@@ -1268,6 +1336,10 @@ function automatic void setup_resets();
   pin_gap(4, 6, 16);
   tx_sync_new    = sync_new;
   tx_sync_switch = 30;
+
+  // Windows for the core resets during emission, each falling in group 0
+  append_windows(EMISSION_CASES - 1, 30);
+  for (int n = EMISSION_FIRST + 1; n < window_total; n++) pin_gap(n, 1, 16);
 endfunction
 
 // Presents an access in the first reg_clk cycle after a reset ends and
@@ -1330,6 +1402,12 @@ task automatic body_resets();
   both_resets_pulse();
   access_after_reset(reg_reset_to + 1, 4, A_SYNC, {22'd0, sync_new}, 1);
 
+  // Core reset during emission, an access at each parity of the fall
+  reset_in_emission_case(EMISSION_FIRST, 0, 0);
+  reset_in_emission_case(EMISSION_FIRST + 1, 0, 1);
+  reset_in_emission_case(EMISSION_FIRST + 2, 1, 0);
+  reset_in_emission_case(EMISSION_FIRST + 3, 1, 1);
+
   // Register reset in each cycle of a write and of a read
   wait_cycle(latest_frame_end(window_total - 1) + 600);
   link_enable = 16'hffff;
@@ -1371,6 +1449,63 @@ task automatic body_resets();
   expect_register(A_ID, ID_VALUE);
 
   core_reset_sweep();
+endtask
+
+// ----------------------------------------------------------------------------
+// Core reset during emission
+// ----------------------------------------------------------------------------
+
+// Window n is on the port with out_ready high when core_rst_n falls, in the
+// group-0 packet of window n + 1, and a read or write of SYNC is presented
+// in the cycle after a reg_clk edge. The fall comes in that cycle or one
+// core cycle later. The register port sees the reset too late to hold back
+// the ready that it raises at the next reg_clk edge, so the access is taken
+// at the edge after that and ends with SLVERR (interface specification,
+// section 5.1). The port monitor fails the take if the core reset has
+// already cleared out_valid. The links lock again in the long gap before
+// group 1.
+localparam int EMISSION_FIRST = 5;
+localparam int EMISSION_CASES = 4;
+
+task automatic reset_in_emission_case(int n, bit is_write, bit odd);
+  logic [31:0] data;
+  logic [1:0]  response;
+  bit          done;
+  longint      presented;
+  longint      fall;
+  longint      taken;
+  string       access;
+
+  access    = is_write ? "write" : "read";
+  presented = word_cycle(n + 1, 0, 1, -30);
+  presented -= presented % 2;
+  fall = presented + odd;
+  fork
+    begin
+      wait_cycle(presented - 1);
+      if (is_write) begin
+        axi_write(A_SYNC, {22'd0, sync_new}, response, done);
+        taken = write_taken_cycle;
+      end else begin
+        axi_read(A_SYNC, data, response, done);
+        taken = read_taken_cycle;
+      end
+    end
+    begin
+      wait_cycle(fall);
+      core_reset_pulse(CORE_RESET_MIN);
+    end
+  join
+
+  $display("core reset at %0d with window %h on the port: %s presented at %0d, taken %0d, response %b",
+           fall, window_number[n], access, presented, taken, response);
+  if (!reset_in_emission)
+    bench_error($sformatf("scenario: window %h not on the port when core_rst_n fell",
+                          window_number[n]));
+  if (!done || response !== RESP_SLVERR || (!is_write && data !== 32'd0))
+    bench_error($sformatf("%s at a core reset in cycle %0d: response %b data %h, expected SLVERR",
+                          access, fall, response, data));
+  access_after_reset(core_reset_to + 1, 4, A_SYNC, {22'd0, sync_new}, 1);
 endtask
 
 // ----------------------------------------------------------------------------
