@@ -18,8 +18,8 @@ Findings DR-1 to DR-13 come from the first review, R2-1 to R2-6 from a
 second review after those fixes, and R3-1 from a review of the change of the
 read bus to an OR of cleared banks (commit 0670635). M-1 to M-4 are the counterexamples of the
 bank hand-over models (design specification, section 5.9). E-1 is a fault of
-release 1.0 that release 1.1 fixes, and E-2 to E-5 are faults at the ports of
-release 1.1 that release 1.2 mends. Every finding is
+release 1.0 that release 1.1 fixes, and E-2 to E-7 are faults at the ports
+that release 1.2 mends (E-6 came with the mend of E-3). Every finding is
 answered in the interface specification or the design specification, which the
 table cites by section. M-4 is a limitation that the design leaves open under
 an assumption on the front ends.
@@ -486,13 +486,10 @@ The findings and their answers are listed below.
        it, the reader started both, and the other chips' later closes of the
        first window emitted it a second time.
      - Moderate
-     - A close of a window at or before the last started one in modulo-2^16
-       order is late (design specification, section 5.6).
+     - A close of either of the last two started windows is late (design
+       specification, section 5.6).
      - Run chips, windows 8 to 11: on 76891ee window 9 is emitted a second
-       time. A front end that jumps 32,768 or more windows ahead, for example
-       after a long pause without a core reset, has its closes counted late
-       until its numbers pass the last started window again. No case covers
-       this, since it needs about 33,000 windows of simulation.
+       time.
    * - E-4
      - OVERRUN counted one event a cycle, so a cut of the window being
        emitted and a drop of a waiting window in the same cycle counted once.
@@ -518,3 +515,30 @@ The findings and their answers are listed below.
        chips 0 and 1 count TIMEOUT. The case depends on the exact cycle of
        the read pipeline (design specification, section 6.2), so a change
        there can turn it into one that passes on either RTL.
+   * - E-6
+     - The mend of E-3 at commit f782bee counted a close late when its window
+       lay at or before the last started one in modulo-2^16 order. A
+       front-end restart to L + 32768 + k after k or more idle window slots,
+       which interface section 3.2 allows, then had every close counted late
+       and nothing emitted for 32,768 windows.
+     - Serious
+     - A close is late only when its window equals one of the last two
+       started windows (design specification, section 5.6).
+     - Runs windows (restart at window 800e after 000e, one idle slot) and
+       chips (02f1 after 82ee, three idle slots): on the RTL of 3a9a379 no
+       window after the restart is emitted and LATE counts 12.
+   * - E-7
+     - The register port took a transfer at the first reg_clk edge that
+       sampled the synchronised core reset, through a ready raised one
+       reg_clk edge before, while the core had been in reset for one or two
+       core cycles. The transfer ended with SLVERR, so no data was wrong.
+     - Minor
+     - The core's reset asserts two core cycles after the synchroniser
+       output that stops the register port, so that transfer finds the core
+       out of reset (design specification, section 2.2; interface
+       specification, section 5.1).
+     - Run resets, four core resets while a window leaves with out_ready
+       high, a read or a write of SYNC presented in the cycle after a reg_clk
+       edge and core_rst_n falling in that cycle or one core cycle later. The
+       port monitor fails a handshake after the reset has cleared out_valid.
+       All four fail on the RTL of 3a9a379.

@@ -386,11 +386,14 @@ core reset began
 ============================================  =======================================
 
 For the register port a core reset begins at the first reg_clk edge after the
-second rising core_clk edge that follows the fall of core_rst_n. From that
-edge, and as long as the core is in reset (5.6), no transfer is accepted
-(s_axi_awready, s_axi_wready and s_axi_arready are low) and every access whose
-response has not risen ends with SLVERR. No transfer is accepted while the
-register port is in reset either.
+second rising core_clk edge that follows the fall of core_rst_n. A transfer can
+still be taken at that edge. After it, and as long as the core is in reset
+(5.6), no transfer is accepted (s_axi_awready, s_axi_wready and s_axi_arready
+are low), and every access whose response has not risen at that edge ends with
+SLVERR. The core's registers enter reset at the fourth rising core_clk edge
+after the fall, which is at or after that reg_clk edge, so no transfer is taken
+while they are in reset. No transfer is accepted while the register port is in
+reset either.
 
 5.2 Register map
 ----------------
@@ -474,7 +477,7 @@ Reset       Minimum low time             Effect
 ==========  ===========================  ==============================================
 core_rst_n  4 core_clk cycles            Data path, banks, counters and configuration
                                          return to reset values; out_valid falls
-                                         within 3 cycles and stays low; the register
+                                         within 5 cycles and stays low; the register
                                          port takes no transfer while it lasts
 reg_rst_n   4 reg_clk cycles             AXI state only: no transfer in progress,
             (8 core_clk cycles)          ready and valid outputs low; data path,

@@ -71,7 +71,10 @@ axil_regfile samples it on its next edge.
 
 Each domain has a reset_sync, a two-stage synchroniser clocked by the domain
 clock. core_rst_n and reg_rst_n are both synchronised at assertion and at
-release, and the synchronised reset drives the reset pins of the domain. A reset
+release, and the synchronised reset drives the reset pins of the domain. In the
+core domain the synchroniser output (core_lead_n) goes to axil_regfile, and the
+core's own reset (core_reset_n) asserts two core cycles after it, through two
+more flip-flops, and releases with it. A reset
 flip-flop therefore changes only on a clock edge of its domain, and recovery and
 removal are timed as ordinary paths. Asynchronous assertion is not used because
 a core register that changes between clock edges could be caught half-changed
@@ -93,9 +96,16 @@ reg_rst_n   AXI handshakes, read data and write strobe   Data path, configuratio
 
 No port accepts a transfer while the logic behind it is in reset. axil_regfile
 holds s_axi_awready, s_axi_wready and s_axi_arready low during a register reset
-and while core_in_reset is high, and an access taken before a core reset that
-has not completed when the reset begins ends with SLVERR. out_valid falls
-within three cycles of a core reset and stays low until the release. The links
+and while core_reset_lead (the inverse of core_lead_n) is high, and an access
+taken before a core reset that has not completed when the reset begins ends
+with SLVERR. The ready outputs are reg_clk registers, and the port budget of
+7.1 ns leaves no time for a ready that falls at the core_clk edge between two
+reg_clk edges. A ready raised at the reg_clk edge before core_reset_lead is
+sampled high therefore stays high for one more reg_clk cycle and can let one
+transfer through. The core enters reset at the fourth core_clk edge after
+core_rst_n falls, which is at or after the reg_clk edge that takes that
+transfer, so the transfer finds the core out of reset. out_valid falls within
+five cycles of a core reset and stays low until the release. The links
 cannot be held off, so words that arrive during a core reset are discarded, and
 packets are taken again once a link has locked after the release.
 
@@ -106,12 +116,14 @@ in section 5.1.
 
 The minimum low times of the interface specification, section 5.6, are four
 cycles of each reset's own clock, with both clocks running. The first
-synchroniser stage sees such a pulse low at three edges or more, so the
-internal reset lasts at least three cycles. One edge clears all reset
-flip-flops, and the stages whose data flip-flops have no reset are emptied by
-their reset valid flags, pointers and bank ownership. Three core cycles always
-contain a reg_clk edge, so axil_regfile sees core_in_reset at least once and
-closes the access in progress.
+synchroniser stage sees such a pulse low at three edges or more, so
+core_lead_n is low for at least three cycles and the core's reset for at least
+one. Only one input of the OR that forms the core's reset changes at an edge,
+so it does not glitch (a pulse of two cycles or less could). One cycle clears
+all reset flip-flops, and the stages whose data flip-flops have no reset are
+emptied by their reset valid flags, pointers and bank ownership. Three core
+cycles always contain a reg_clk edge, so axil_regfile sees core_reset_lead at
+least once and closes the access in progress.
 
 2.3 Clock gating
 ----------------
@@ -727,7 +739,8 @@ wr_strobe, wr_addr[11:2],         Register file to core_config, held one
 wr_data[31:0]                     reg_clk cycle
 rd_addr[11:2], rd_data[31:0]      Register file to core_config and back,
                                   rd_data registered on core_clk
-core_in_reset                     Core reset state to the register file
+core_reset_lead                   Core reset, two core cycles early at
+                                  assertion, to the register file
 ================================  ==========================================
 
 A bank that is selected in a capture cycle loads its read word. A bank that is
@@ -869,10 +882,14 @@ A chip closes its current window in two cases:
   in the current window (interface specification, section 4.3).
 
 A window adopted by the two-group rule abandons the window in progress, which
-is never emitted. A close of a window that the reader has started or emitted
-is late (5.6), also when the reader has started later windows since, so no
-window is emitted twice. This holds when one chip runs ahead of the others on
-a header that a triple error turned into a valid header of the next window.
+is never emitted. A close of either of the last two windows that the reader
+started is late (5.6), so no window is emitted twice when one chip runs ahead
+of the others on a header that a triple error turned into a valid header of
+the next window. A front end that restarts within the assumption of the
+interface specification, section 3.2, sends a window number that the reader
+has not started, and its windows are emitted as after a pause. A restart to
+an earlier number that is not one of the last two started windows can have a
+window emitted twice.
 
 A timeout never closes a bank. A disabled chip does not close its window. Its
 write bank stays with the packer and what it holds is never emitted.
@@ -897,13 +914,20 @@ the wait set that closes W before emission starts is emitted normally.
 5.6 Late close
 --------------
 
-A close is late when its window lies at or before the last started window in
-modulo-2^16 order, that is, when the closed window minus the last started one,
-modulo 2^16, is zero or at least 2^15. The front ends never return to an
-earlier window number (interface specification, section 3.2), so this covers
-every window that the reader has started or emitted. The bank of a late close
-is released at once without being read, and LATE counts once. The packer goes
-on with its other bank as after any close.
+A close is late when its window equals one of the last two windows that the
+reader started (last_window and prior_window). A chip closes a started window
+again when it timed out in that window, or when it ran one window ahead on a
+miscorrected header (5.4), and in both cases the window is the last started one
+or the one before it. Any other number is a new window, also one that lies
+below the last started window after a front-end restart. A window dropped whole
+was never started, so a later close of it is not late. The bank of a late
+close is released at once without being read, and LATE counts once. The packer
+goes on with its other bank as after any close.
+
+Window numbers repeat after 65,536 windows. A pause of 65,534 or 65,535
+windows without a core reset, after which the front ends count on, brings back
+one of the last two started numbers, and the first one or two windows after it
+are taken as late.
 
 5.7 Overrun
 -----------

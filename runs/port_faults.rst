@@ -84,12 +84,7 @@ machine; the new cases add 0.44 s.
 4 Not covered
 =============
 
-The late rule counts every close late after a front end jumps 32,768 or more
-windows ahead, and can count LATE for a dropped window that never started. A
-scratch simulation with the jump compressed to 40,000 windows emitted three of
-five windows with LATE at 8. A faithful case needs about 33,000 windows of
-simulation, so the bench has none. The case of E-5 depends on the exact cycle
-of the read pipeline.
+The case of E-5 depends on the exact cycle of the read pipeline.
 
 5 Late rule after a restart and the core reset's entry
 ======================================================
@@ -104,9 +99,9 @@ rule and closes it, but bank_reader counted a close late when the closed window
 minus the last started one, modulo 2^16, was zero or at least 2^15. The last
 started window then stayed at the one before the restart, every close was late
 (LATE +4 a window) and no window left for 32,768 windows. A close is now late
-only when its window is one of the last two that the reader started. Section 4
-held that a case needed about 33,000 windows of simulation, but a restart
-reaches the fault within a few windows.
+only when its window is one of the last two that the reader started. A restart
+after a few idle window slots reaches the fault, so no long simulation is
+needed.
 
 The ready outputs of the register port are reg_clk registers, so a ready raised
 at the reg_clk edge before the port sees the synchronised core reset lets one
@@ -156,6 +151,7 @@ chips    4 errors        pass            12,256 to 19,426  0.20 to 0.41
 resets   4 errors        pass            13,816 to 16,498  0.28 to 0.28
 =======  ==============  ==============  ================  ============
 
-Coverage, mutants and the sign-off command were not run on these cases. The
-bench checks out_valid low from the fourth cycle after core_rst_n falls, while
-the interface specification, section 5.6, still gives three cycles.
+Coverage, mutants and the sign-off command were not run on these cases in
+this record. The bench checks out_valid low from the fourth cycle after
+core_rst_n falls, which the interface specification, section 5.6, gives as
+within five cycles.

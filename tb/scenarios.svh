@@ -1578,10 +1578,10 @@ task automatic core_reset_in_access(bit is_write, int offset);
   join
   response_wait = -1;
 
-  // Response. The two synchroniser stages put the core in reset after the
-  // second core_clk edge with core_rst_n low. An access answered up to that
-  // edge keeps OKAY, one taken earlier and answered later ends with SLVERR,
-  // and one taken after the reset works.
+  // Response. The two synchroniser stages start the core reset for the
+  // register port after the second core_clk edge with core_rst_n low. An
+  // access answered up to that edge keeps OKAY, one taken earlier and
+  // answered later ends with SLVERR, and one taken after the reset works.
   $display("core reset at %0d in a %s presented at %0d: taken %0d, response %b at %0d",
            reset_cycle, is_write ? "write" : "read", presented, taken, response, answered);
   if (!done)

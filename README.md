@@ -226,16 +226,20 @@ points, written down plainly:
   which aims at 20 minutes. `.ci/run` with `make probes` in it took
   19.5 min on a clean clone of commit 3c25347 on this machine, beside
   another build.
-- A close is late when its window lies at or before the last started one in
-  modulo-2^16 order (design review E-3). A front end that jumps 32,768 to
-  65,535 windows ahead, for example after a pause of 0.21 to 0.42 s with its
-  chips disabled and no core reset, has every close counted late and nothing
-  emitted until its numbers pass the last started window again. In a scratch
-  simulation with the jump compressed to 40,000 windows, three of five
-  windows were emitted and LATE read 8. The same rule can count LATE for a
-  close of a window that was dropped whole and never started, where
-  interface section 4.5 counts only windows that the reader started or
-  emitted. No bench case covers either.
+- A close is late when its window equals one of the last two started
+  windows (design specification, section 5.6). Window numbers repeat after
+  65,536 windows, so after a pause of 65,534 or 65,535 windows (0.42 s)
+  without a core reset the first one or two windows are taken as late and
+  not emitted. No bench case covers it, since it needs about 59 million
+  cycles of simulation. The reference model counts a close late for any of
+  the last eight started windows, so the two would differ on a close of a
+  window three or more windows back, which the interface assumptions rule
+  out and no case sends.
+- The core's reset asserts two core cycles after the register port stops
+  and releases with it (design specification, section 2.2), so a core_rst_n
+  pulse of the minimum four cycles holds the core in reset for one to two
+  cycles. A pulse of two cycles or less, below the minimum, can glitch the
+  core's reset.
 - The RTL keeps some banks held longer than section 4.7 gives (chips 0 and 1
   after a cut at beat 8 or later, every chip after a cut at beat 0), until the
   cycle after the window ends. This cannot be seen at the ports.
