@@ -1236,6 +1236,7 @@ function automatic void setup_axi();
   random_skew(56);
   pin_gap(3, 4, 16);
   pin_gap(4, 5, 16);
+  tail_cycles = 3000;
 
   flip_header(1, 12, 3, 31, 5);
 
@@ -1317,6 +1318,70 @@ task automatic body_axi();
   write_at(word_cycle(4, 12, 2, 16), A_CHIP_EN, 32'h0000_0007);
   write_at(word_cycle(4, 12, 5, -14), A_CHIP_EN, 32'h0000_000f);
   write_at(word_cycle(4, 12, 7, 10), A_CLEAR, 32'h0000_0004);
+
+  scan_mode_case();
+endtask
+
+// ----------------------------------------------------------------------------
+// Reset bypass in test mode
+// ----------------------------------------------------------------------------
+
+// At a quiet point after the last window has left, scan_mode is raised with
+// both resets high, and the configuration and counters must keep their
+// values through it. It is then raised again with a core reset pulse, which
+// reaches the core without the synchroniser and must clear them.
+localparam logic [31:0] SCAN_LINK_EN = 32'h0000_b7ed;
+localparam logic [31:0] SCAN_CHIP_EN = 32'h0000_000d;
+
+task automatic scan_mode_case();
+  logic [31:0] counts [COUNTERS];
+  logic [31:0] data;
+  int          counting;
+
+  // Configuration away from its reset values
+  wait_cycle(latest_frame_end(window_total - 1) + 600);
+  write_register(A_LINK_EN, SCAN_LINK_EN, RESP_OKAY);
+  write_register(A_CHIP_EN, SCAN_CHIP_EN, RESP_OKAY);
+  wait_cycle(cycle + 20);
+
+  counting = 0;
+  for (int index = 0; index < COUNTERS; index++) begin
+    read_register(counter_address(index), counts[index]);
+    if (counts[index] != 0) counting++;
+  end
+  if (counting == 0) bench_error("scenario: every counter reads 0 before scan_mode");
+
+  // scan_mode with both resets high
+  scan_mode = 1'b1;
+  repeat (16) @(negedge core_clk);
+  scan_mode = 1'b0;
+  repeat (4) @(negedge core_clk);
+
+  expect_register(A_LINK_EN, SCAN_LINK_EN);
+  expect_register(A_CHIP_EN, SCAN_CHIP_EN);
+  expect_register(A_SYNC, {22'd0, SYNC_DEFAULT});
+  expect_register(A_LOCKED, locked_value());
+  for (int index = 0; index < COUNTERS; index++) begin
+    read_register(counter_address(index), data);
+    if (data != counts[index])
+      bench_error($sformatf("counter at %h reads %0d after scan_mode, %0d before",
+                            counter_address(index), data, counts[index]));
+  end
+
+  // Core reset through the bypass. scan_mode falls only once the
+  // synchroniser holds ones again, because the core's reset would
+  // otherwise drop for another cycle or two.
+  scan_mode = 1'b1;
+  repeat (2) @(negedge core_clk);
+  core_reset_pulse(CORE_RESET_MIN);
+  repeat (4) @(negedge core_clk);
+  scan_mode = 1'b0;
+  repeat (4) @(negedge core_clk);
+
+  expect_register(A_LINK_EN, 32'h0000_ffff);
+  expect_register(A_CHIP_EN, 32'h0000_000f);
+  expect_register(A_SYNC, {22'd0, SYNC_DEFAULT});
+  check_counters();
 endtask
 
 // ----------------------------------------------------------------------------
@@ -1340,6 +1405,8 @@ function automatic void setup_resets();
   // Windows for the core resets during emission, each falling in group 0
   append_windows(EMISSION_CASES - 1, 30);
   for (int n = EMISSION_FIRST + 1; n < window_total; n++) pin_gap(n, 1, 16);
+
+  append_system_restarts();
 endfunction
 
 // Presents an access in the first reg_clk cycle after a reset ends and
@@ -1407,6 +1474,9 @@ task automatic body_resets();
   reset_in_emission_case(EMISSION_FIRST + 1, 0, 1);
   reset_in_emission_case(EMISSION_FIRST + 2, 1, 0);
   reset_in_emission_case(EMISSION_FIRST + 3, 1, 1);
+
+  // Whole-system restarts at window numbers started before the reset
+  for (int restart = 0; restart < SYSTEM_RESTARTS; restart++) system_restart_case(restart);
 
   // Register reset in each cycle of a write and of a read
   wait_cycle(latest_frame_end(window_total - 1) + 600);
@@ -1506,6 +1576,63 @@ task automatic reset_in_emission_case(int n, bit is_write, bit odd);
     bench_error($sformatf("%s at a core reset in cycle %0d: response %b data %h, expected SLVERR",
                           access, fall, response, data));
   access_after_reset(core_reset_to + 1, 4, A_SYNC, {22'd0, sync_new}, 1);
+endtask
+
+// ----------------------------------------------------------------------------
+// Whole-system restart
+// ----------------------------------------------------------------------------
+
+// Each restart takes a core reset in an idle window slot, after the last
+// window has left, and the front ends then start again at a window number
+// that the reader started before the reset. The first restart sends the
+// last started window again and counts on from it, the second goes back to
+// the window before the last. The reader keeps the numbers of its last two
+// windows through a core reset, but their valid flags are cleared, so both
+// windows after each reset must leave and LATE must stay 0.
+localparam int SYSTEM_RESTARTS = 2;
+
+int system_idle [SYSTEM_RESTARTS];
+
+function automatic void append_system_restarts();
+  for (int restart = 0; restart < SYSTEM_RESTARTS; restart++) begin
+    logic [15:0] last;
+    int          idle;
+
+    last = window_number[window_total - 1];
+    idle = window_total;
+    append_windows(3, 30);
+    for (int chip = 0; chip < CHIPS; chip++) window_active[idle][chip] = 0;
+    window_number[idle + 1] = last - 16'(restart);
+    window_number[idle + 2] = last - 16'(restart) + 16'd1;
+    system_idle[restart] = idle;
+  end
+endfunction
+
+task automatic system_restart_case(int restart);
+  logic [31:0] late;
+  int          seen_before;
+  int          idle;
+
+  // Core reset once the window before the idle slot has left
+  idle = system_idle[restart];
+  wait_cycle(latest_frame_end(idle - 1) + 600);
+  seen_before = windows_seen;
+  core_reset_pulse(CORE_RESET_MIN);
+  access_after_reset(core_reset_to + 1, 4, A_SYNC, {22'd0, sync_new}, 1);
+
+  // Each window must have left its first beat shortly after its frame end
+  for (int n = idle + 1; n <= idle + 2; n++) begin
+    wait_cycle(latest_frame_end(n) + 40);
+    read_register(A_LATE, late);
+    $display("window %h after a core reset, last before it %h: %0d of %0d emitted, LATE %0d",
+             window_number[n], window_number[idle - 1], windows_seen - seen_before, n - idle, late);
+    if (windows_seen - seen_before != n - idle)
+      bench_error($sformatf("window %h after a core reset not emitted (last before the reset %h)",
+                            window_number[n], window_number[idle - 1]));
+    if (late != 0)
+      bench_error($sformatf("window %h after a core reset: LATE reads %0d, expected 0",
+                            window_number[n], late));
+  end
 endtask
 
 // ----------------------------------------------------------------------------
