@@ -99,9 +99,11 @@ The front ends meet the following. The block is specified only under them.
 * The links have no rate difference, so a link that is locked keeps its
   word phase.
 * A front end that restarts never returns to a window number that it sent
-  in the last 32,768 windows, other than by counting on. A restart to an
-  earlier number can have a window emitted twice (design specification,
-  section 5.4).
+  in the last 32,768 windows since the last core reset, other than by
+  counting on. A restart to an earlier number can have a window emitted
+  twice (design specification, section 5.4). A core reset clears the
+  block's window state, so the front ends can start again at any number
+  after it.
 
 3.3 Header
 ----------
