@@ -78,14 +78,18 @@ read bus as an OR of cleared banks, has been placed (P5), and its full passes
 are listed in the run table.
 
 The bench runs are workload, link_errors, skew, chips, enables, backpressure,
-stalls, windows, axi, resets, lock and saturation. Two mutants of the last
-draw survive, and both are held to be equivalent. The first leaves the copy of
-SYNC in chip_receiver (sync_local) without reset: its only readers in the
+stalls, windows, axi, resets, lock and saturation. One mutant of the last
+draw (build D14) survives, and it is held to be equivalent. It leaves the copy
+of SYNC in chip_receiver (sync_local) without reset: its only readers in the
 aligners are gated by registers that are reset and still low at the first edge
-after release, and it loads SYNC at every edge. The second leaves the packer's
-bin counter without reset: bin is used only with a sample pop, and after any
-reset the deskew reaches its sample state only through five header pops, each
-of which sets bin to 0. No test can tell either mutant at the ports. A finding is covered by a run when that
+after release, and it loads SYNC at every edge. No test can tell it at the
+ports. The first draw on D14's RTL also left two mutants that tests now
+catch: a late rule that keeps the last started window through a core reset
+(run resets, a whole-system restart to the same window numbers) and an
+inverted core reset in scan_mode (run axi, scan_mode raised with the resets
+high). Earlier draws left the packer's bin counter without reset, which is
+held equivalent because bin is used only with a sample pop and every reset
+reaches the sample state through five header pops that set bin to 0. A finding is covered by a run when that
 run's scenario contains the case and the run passes. Otherwise it is planned,
 and the table says what is missing. For a model finding, the table names the
 rule switch whose counterexample shows it. tests/cases/model_faults.sh

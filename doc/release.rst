@@ -161,8 +161,8 @@ Commit 6ba2118 made release 1.1's patches the sources of rtl/ and tb/, so
 later commits build release 1.1's function from synthesis, and the 1.1 ECO's
 make rules, patches, configuration and views left the repository. The generic
 ECO scripts stay in eco/ and run at commit 007b0b1. Release 1.2, which
-recovers power and mends four faults at the ports (design review E-2 to
-E-5, commit f782bee), is not yet released. Its state is given in the README
-and in runs/power.rst. It keeps
-release 1.0's abstract, pin tables and hand-off SDCs, which views/ now holds
-together with the timing models of build D13 (runs/README.rst).
+recovers power and mends six faults at the ports (design review E-2 to
+E-7, commits f782bee and ce61495), is not yet released. Its state is given
+in the README and in runs/power.rst. It keeps release 1.0's abstract, pin
+tables and hand-off SDCs, which views/ now holds together with the timing
+models of build D14 (runs/README.rst).

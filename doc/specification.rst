@@ -418,7 +418,7 @@ detailed route, but the router carries a net's fixed state into its next
 call within a session and then left nets without a wire, so the flow does
 not hold them. The trim has not yet reached the hand-off's figures. The
 make variable TRIM_TRIALS sets the count of trials of both steps, and
-TRIM_TRIALS=0 builds the layout without the trim, as for D13.
+TRIM_TRIALS=0 builds the layout without the trim, as for D13 and D14.
 
 3 Floorplan
 ===========

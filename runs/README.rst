@@ -38,6 +38,7 @@ D11    sign-off    +0.474    0         -0.005    0         0      848,784     po
 D12    repair      +0.483    0         +0.016    0         \-     \-          power.rst
 D12s   sign-off    +0.532    0         +0.028    0         0      848,858     power.rst
 D13    sign-off    +0.342    0         +0.050    0         0      853,784     power.rst
+D14    sign-off    +0.326    0         +0.051    0         0      860,751     port_faults.rst
 =====  ==========  ========  ========  ========  ========  =====  ==========  ===========================
 
 Hold is not judged before the clock tree, because the clocks are still ideal.
@@ -198,4 +199,19 @@ check_floorplan, the scan shift simulation, the four-state check and
 signoff/pending lists the six rows that remained. A second run of the
 command on the same results with them ended in SIGNOFF OPEN (29 groups
 pass, rebuilt and record open on pending rows only).
+
+D14 is the RTL of commit ce61495, which adds the mends of design review E-6
+and E-7 to D13's, built from synthesis in this checkout's build folder with
+``make final views TRIM_TRIALS=0 FLOW_THREADS=8``, that is without the trim.
+A first run of ``signoff run signoff/rda_ctb.toml -j 9`` passed 29 groups
+and failed the hand-off views (the timing models, then taken into views/,
+and the three SDCs, whose mean clock arrivals were 2.825 and 2.816 ns); the
+record check was open on its three pending rows. A second run of the
+command on the same results at commit c11c36c, with D14's timing models in
+views/ and the bench's cases for the two mutants that the first run left
+alive, ended in SIGNOFF OPEN (29 groups pass, rebuilt and record open on
+pending rows only; mutants 29 of 30 and 20 of 20). The
+project's checks passed (check_cells, hold_share 0.21%, clock_report at both
+corners, check_floorplan and the scan shift simulation on the final
+database, and the four-state check on the RTL).
 

@@ -9,11 +9,11 @@ An AXI4-Lite port at half the core clock holds the enables, SYNC and the error
 counters. The block is built flat in IHP SG13G2 at 140 MHz from the approved
 cell list, with an L-shaped outline.
 
-![Routed layout, build D13](runs/rda_ctb_layout.png)
+![Routed layout, build D14](runs/rda_ctb_layout.png)
 
 Release 1.1 is the current release (commit 007b0b1, run R9). Release 1.2,
-which recovers power and mends four faults at the ports (design review E-2
-to E-5), is built but not recorded or released. Its RTL gates the aligners'
+which recovers power and mends six faults at the ports (design review E-2
+to E-7), is built but not recorded or released. Its RTL gates the aligners'
 SYNC search registers and loads their word registers only with a word,
 which cuts the toggles at 1,728 deskew entries (design specification,
 section 2.3; runs/power.rst). The layout is rebuilt from synthesis on
@@ -23,25 +23,25 @@ mean clock arrivals come back to those of release 1.0's hand-off SDC, and
 with them the SDC itself (design specification, section 2.6); it has not yet
 reached them.
 
-Build D13 is the layout of the mended RTL (commit 12b0d39's flow, built in
-this checkout's build folder with `make final views TRIM_TRIALS=0`, that is
-without the trim, and judged by `signoff run signoff/rda_ctb.toml`). Every
-group of the sign-off passes except two. The hand-off views failed: the
-timing models, which views/ now takes from D13, and the three SDCs, whose
-mean clock arrivals came out at 2.902 ns (core_clk) and 2.969 ns (reg_clk)
-against release 1.0's 3.053 and 2.965 ns. The record check failed on the
-power and the count of excepted endpoints, which release 1.2 changes by
-design, and on the setup slack (+0.342 ns against the record's 0.496 ns,
-with a tolerance of 0.143 ns). A second run of the command on the same
-results, with D13's timing models in views/ and those six misses in
-signoff/pending, ended in SIGNOFF OPEN: 29 groups pass and the two others
-are open on pending rows only. Every project check passes (check_cells,
-hold_share 0.22%, clock_report at both corners, check_floorplan, the scan
-shift simulation and the four-state check). D13 was built without the trim
-because the trim's detailed routes on D13 first left nets without a wire
-and then stopped (runs/power.rst, section 8), and a trim run from the
-routed database takes longer than the time left for this build. Release 1.2
-is therefore not cut.
+Build D14 is the layout of the RTL at commit ce61495, which holds every
+mend (built from synthesis in this checkout's build folder with
+`make final views TRIM_TRIALS=0 FLOW_THREADS=8`, that is without the trim,
+and judged by `signoff run signoff/rda_ctb.toml -j 9`). The first run of
+the command passed 29 groups. The hand-off views failed: the timing models,
+which views/ now takes from D14, and the three SDCs, whose mean clock
+arrivals came out at 2.825 ns (core_clk) and 2.816 ns (reg_clk) against
+release 1.0's 3.053 and 2.965 ns. The record check was open on its three
+pending rows: the power and the count of excepted endpoints, which release
+1.2 changes by design, and the setup slack (+0.326 ns against the record's
+0.496 ns, with a tolerance of 0.143 ns). A second run of the command on the
+same results, with D14's timing models in views/ and the bench's two new
+mutant cases, ended in SIGNOFF OPEN: 29 groups pass and the two others are
+open on pending rows only. Every project check
+passes (check_cells, hold_share 0.21%, clock_report at both corners,
+check_floorplan, the scan shift simulation and the four-state check). D14
+was built without the trim, because the trim's detailed routes first left
+nets without a wire and then stopped on D13 (runs/power.rst, section 8).
+Release 1.2 is therefore not cut.
 
 Earlier builds of release 1.2's power RTL (before the mends) are in
 runs/power.rst: D11 (37.12 mW, core_clk mean 15 ps short) and D12s
@@ -51,41 +51,44 @@ trim.
 ## Targets and results
 
 The table gives each target of the specification against the figures of
-build D13 (release 1.2's RTL with the mends, built without the trim, not
+build D14 (release 1.2's RTL with the mends, built without the trim, not
 released), and of release 1.1's run R9 where they differ.
 
-| Target | Specification | D13 (1.2, not released) | R9 (release 1.1) |
+| Target | Specification | D14 (1.2, not released) | R9 (release 1.1) |
 |---|---|---|---|
-| Workload power, typical corner | goal of 1.2: <= 40.2 mW | 38.02 mW | 47.25 mW |
-| Clock tree power | none | 13.11 mW | 15.29 mW |
-| Core clock, setup at slow, 1.08 V, 125 C | 7.14 ns, WNS >= 0 | +0.342 ns | +0.440 ns |
-| Hold at slow and fast corners | >= 0 | +0.160 ns slow, +0.050 ns fast | +0.163 ns, +0.039 ns |
+| Workload power, typical corner | goal of 1.2: <= 40.2 mW | 38.26 mW | 47.25 mW |
+| Clock tree power | none | 13.04 mW | 15.29 mW |
+| Core clock, setup at slow, 1.08 V, 125 C | 7.14 ns, WNS >= 0 | +0.326 ns | +0.440 ns |
+| Hold at slow and fast corners | >= 0 | +0.186 ns slow, +0.051 ns fast | +0.163 ns, +0.039 ns |
 | Latency, last frame word to first beat | <= 14 cycles | 11 cycles | 11 cycles |
 | Cycles from first to last beat of a window | <= 512 | 512 | 512 |
 | Die area (bounding box of the L) | <= 3,148,000 um2 | 3,147,476 um2 (2135.04 x 1474.20 um) | same |
-| Utilization at floorplan | 52% | 52.22% | 52.2% (R8) |
-| Region densities | under 60% | 55.41% worst routed (west lower leg); south strip 52.85% | 58.9% worst (R8) |
-| Cells | 31,000 planned | 36,421 after synthesis | 36,726 |
-| Scan chains | 8, within 5% | 8 of 963 to 964 flip-flops, shift simulation passes | same |
+| Utilization at floorplan | 52% | 52.49% | 52.2% (R8) |
+| Region densities | under 60% | 55.52% worst routed (west lower leg); south strip 53.10% | 58.9% worst (R8) |
+| Cells | 31,000 planned | 37,185 after synthesis | 36,726 |
+| Scan chains | 8, within 5% | 8 of 966 to 967 flip-flops, shift simulation passes | 963 to 964 |
 | Off-list instances | none | none in the final database (check_cells) | none |
-| Hold buffers | under 8% of cell area | 0.22% (260 buffers, repair_timing's and the repair stage's endpoint chains counted) | 0.27% |
-| Clock tree, slow corner | skew <= 0.8 ns, insertion <= 4.0 ns | skew 0.546 ns (clock_report), mean arrival 2.902 ns | 0.578 ns, 3.395 ns |
-| Clock slew, typical corner | <= 150 ps | 60.3 ps worst | 63.7 ps |
-| Port skew to the mean arrival | <= 0.5 ns | 0.209 ns | 0.302 ns |
-| Static IR drop | within 2% a rail | 0.077% worst rail (0.92 mV) | 0.080% |
+| Hold buffers | under 8% of cell area | 0.21% (252 buffers, repair_timing's and the repair stage's endpoint chains counted) | 0.27% |
+| Clock tree, slow corner | skew <= 0.8 ns, insertion <= 4.0 ns | skew 0.551 ns (clock_report), mean arrival 2.825 ns, latest 3.134 ns | 0.578 ns, 3.395 ns |
+| Clock slew, typical corner | <= 150 ps | 63.3 ps worst | 63.7 ps |
+| Port skew to the mean arrival | <= 0.5 ns | 0.243 ns | 0.302 ns |
+| Static IR drop | within 2% a rail | 0.125% worst rail (1.50 mV) | 0.080% |
 | Fanout 8, slew, capacitance | Liberty and SDC limits | met | met |
 | DRC, LVS, antennas | clean | clean | clean |
 | Equivalence, gate-level simulation | pass | pass | pass |
-| Bench, coverage | every run passes, 90% lines and branches | 12 runs pass, 99.76% lines, 98.97% branches | 99.75%, 98.94% |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | same |
-| LEF, pin tables, hand-off SDCs | equal to release 1.0's | LEF and pin tables equal; SDCs differ in the mean arrivals (core_clk 2.902 against 3.053 ns, reg_clk 2.969 against 2.965 ns) | equal |
+| Bench, coverage | every run passes, 90% lines and branches | 12 runs pass, 99.76% lines, 99.32% branches | 99.75%, 98.94% |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 |
+| LEF, pin tables, hand-off SDCs | equal to release 1.0's | LEF and pin tables equal; SDCs differ in the mean arrivals (core_clk 2.825 against 3.053 ns, reg_clk 2.816 against 2.965 ns) | equal |
 
-Setup at D13 is 0.19 ns under D12s's (+0.532 ns). Its worst path runs from
-banks[0].bank.read_address[7] to read_address[4], launched on one half of
-the clock trunk and captured on the other, in a placement that the mended
-RTL changed; the record check's tolerance of 0.143 ns on setup is therefore
-missed and listed in signoff/pending. The worst hold path is at the fast
-corner, +0.050 ns.
+Setup at D14 is 0.21 ns under D12s's (+0.532 ns). Its worst path runs from
+chips[2].receiver.close_valid through the reader's close, late rule and
+start logic to the enable of its data_gate, launched on one half of the
+clock trunk and captured on the other; the record check's tolerance of
+0.143 ns on setup is therefore missed and listed in signoff/pending. The
+worst hold path is at the fast corner, +0.051 ns. D14 has 764 more cells
+after synthesis than D13, mostly two- and three-input NAND gates; its late
+rule compares each close with two started windows where D13's subtracted
+one, and the two netlists were not compared further.
 
 ## RTL
 
@@ -107,9 +110,10 @@ the word register and its type load only with a word at the gearbox, behind a
 word gate (design specification, section 2.3). The breakdown of release 1.1
 that called for each of them is in runs/power.rst. Commit f782bee mends four
 faults at the ports in header_decoder and bank_reader (design review E-2 to
-E-5), and the bench has a case for each that fails on the RTL before it.
-These mends are built from synthesis in a new layout, so no ECO carries
-them. The scripts in eco/ are those of release 1.1's functional ECO on
+E-5), and commit ce61495 two more, the late rule in bank_reader and the core
+reset's entry in reset_sync (E-6 and E-7). The bench has a case for each
+that fails on the RTL before its mend. These mends are built from synthesis
+in a new layout (D14), so no ECO carries them. The scripts in eco/ are those of release 1.1's functional ECO on
 release 1.0's layout; they stay outside the build and CI and run at commit
 007b0b1, whose Makefile holds their rules (doc/release.rst).
 
@@ -128,7 +132,7 @@ shift simulation and the four-state check.
 | `make place` | Synthesis, floorplan and placement into build/rda_ctb |
 | `make ci` | The checks of continuous integration |
 | `make signoff` | The flow to GDS with the clock arrival trim, the views, `signoff run` and the project's checks |
-| `make final views TRIM_TRIALS=0` | The layout without the clock arrival trim, as build D13 was made (design specification, section 2.6) |
+| `make final views TRIM_TRIALS=0` | The layout without the clock arrival trim, as builds D13 and D14 were made (design specification, section 2.6) |
 | `make views` | The hand-off views of the final database (doc/integration.rst) |
 | `make views-copy` | The views that are committed under views/ |
 | `make runs-picture`, `make runs-congestion` | The pictures under runs/ |
@@ -163,14 +167,14 @@ result in it is rebuilt from the committed files.
 
 ## Open items
 
-signoff/pending holds six rows, with D13's figures: the three hand-off
+signoff/pending holds six rows, with D14's figures: the three hand-off
 SDCs, and the power, the count of excepted endpoints and the setup slack of
 the record check. Release 1.2 is not cut until they are closed. Further
 points, written down plainly:
 
 - The trim (design specification, section 2.6) reached reg_clk's arrival
   within 0.12 ps on D11 but left core_clk 15.4 ps early; on D12 neither
-  clock reached its figure, and D13 was built without it. Every detailed
+  clock reached its figure, and D13 and D14 were built without it. Every detailed
   route on a routed database changes trunk wires (runs/power.rst, section
   7): with the trunk rule on, the router leaves gaps in trunk wires that it
   takes apart (17 of 35 nets after a route with no change), which the open
@@ -202,11 +206,11 @@ points, written down plainly:
   at the wide width was not measured.
 - Release 1.2's record run and its release run (two clean builds, then
   `make signoff SIGNOFF_FLAGS=--release`) have not been made. views/ holds
-  D13's timing models (runs/README.rst says how D13 was built).
+  D14's timing models (runs/README.rst says how D14 was built).
 - Lever L3 (leaves sg13g2_buf_2, branch buffers sg13g2_buf_4) saved 2.09 mW
   more at the clock tree stage but cost 0.21 ns of setup at global route
   (runs/power.rst). The taps are still balanced with delay stages, the SRAM
-  clock advance is 0.954 to 1.321 ns at the slow corner on D13
+  clock advance is 0.774 to 1.163 ns at the slow corner on D14
   (clock_report), and the reset still reaches
   its flip-flops through chains of sg13g2_buf_1, as the points below give
   for earlier runs.
@@ -232,14 +236,21 @@ points, written down plainly:
   without a core reset the first one or two windows are taken as late and
   not emitted. No bench case covers it, since it needs about 59 million
   cycles of simulation. The reference model counts a close late for any of
-  the last eight started windows, so the two would differ on a close of a
-  window three or more windows back, which the interface assumptions rule
-  out and no case sends.
+  the last eight windows that it decided (started, or dropped whole before
+  the first beat), so the two would differ on a close of a window three or
+  more windows back, which the interface assumptions rule out, and on a
+  second close of a window dropped whole. No case sends either.
 - The core's reset asserts two core cycles after the register port stops
   and releases with it (design specification, section 2.2), so a core_rst_n
   pulse of the minimum four cycles holds the core in reset for one to two
   cycles. A pulse of two cycles or less, below the minimum, can glitch the
   core's reset.
+- Run axi raises scan_mode at a quiet point of functional traffic, with
+  scan_en low, to check that the reset bypass keeps the core out of reset
+  while core_rst_n is high. The interface gives scan_mode as static, and no
+  case changes it during traffic. Its second part pulses core_rst_n for the
+  minimum four cycles in scan_mode, which the synchronised path would also
+  act on, so it does not tell the bypass from the synchroniser.
 - The RTL keeps some banks held longer than section 4.7 gives (chips 0 and 1
   after a cut at beat 8 or later, every chip after a cut at beat 0), until the
   cycle after the window ends. This cannot be seen at the ports.
@@ -248,7 +259,7 @@ points, written down plainly:
 - Run saturation takes 21 to 33 s of the bench's 40 s on this machine,
   depending on the load, so the bench's time is close to its bar on a busy
   machine. The 1.1 cases add about 1 s.
-- Two mutants of the sign-off's draw survive and are held to be equivalent
+- One mutant of the sign-off's draw survives and is held to be equivalent
   (doc/design_review.rst, section 3).
 - The front ends are assumed never to restart to an earlier window number
   (design review M-4).
