@@ -391,8 +391,8 @@ For the register port a core reset begins at the first reg_clk edge after the
 second rising core_clk edge that follows the fall of core_rst_n. A transfer can
 still be taken at that edge. After it, and as long as the core is in reset
 (5.6), no transfer is accepted (s_axi_awready, s_axi_wready and s_axi_arready
-are low), and every access whose response has not risen at that edge ends with
-SLVERR. The core's registers enter reset at the fourth rising core_clk edge
+are low), and every access whose response rises at or after that edge ends
+with SLVERR. The core's registers enter reset at the fourth rising core_clk edge
 after the fall, which is at or after that reg_clk edge, so no transfer is taken
 while they are in reset. No transfer is accepted while the register port is in
 reset either.
