@@ -36,9 +36,9 @@ pending rows: the power and the count of excepted endpoints, which release
 0.496 ns, with a tolerance of 0.143 ns). A second run of the command on the
 same results, with D14's timing models in views/ and the bench's two new
 mutant cases, ended in SIGNOFF OPEN: 29 groups pass and the two others are
-open on pending rows only. Every project check
-passes (check_cells, hold_share 0.21%, clock_report at both corners,
-check_floorplan, the scan shift simulation and the four-state check). D14
+open on pending rows only. Every project check passes (check_cells,
+hold_share 0.21%, clock_report at both corners, check_floorplan, the scan
+shift simulation and the four-state check). D14
 was built without the trim, because the trim's detailed routes first left
 nets without a wire and then stopped on D13 (runs/power.rst, section 8).
 Release 1.2 is therefore not cut.
@@ -46,7 +46,8 @@ Release 1.2 is therefore not cut.
 Earlier builds of release 1.2's power RTL (before the mends) are in
 runs/power.rst: D11 (37.12 mW, core_clk mean 15 ps short) and D12s
 (37.14 mW, hold met, means 10 and 26 ps off), the first builds with the
-trim.
+trim. D13 (38.02 mW, setup +0.342 ns) is the layout of the first four mends
+without the trim (runs/power.rst, section 8).
 
 ## Targets and results
 
