@@ -41,7 +41,8 @@ SIGNOFF_FLAGS ?=
 PLACED := $(BUILD)/$(TOP)/3_place.odb
 FINAL  := $(BUILD)/$(TOP)/6_final.odb
 
-.PHONY: cells bench early check scan model model-faults probes probe-faults docs fingerprint-faults spef-opens-faults hold-share-faults
+.PHONY: cells bench early check scan model model-faults probes probe-faults docs fingerprint-faults spef-opens-faults hold-share-faults \
+        macro-diodes antenna-deck antenna-strict antenna-faults
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/bench
@@ -94,19 +95,45 @@ hold-share-faults:
 spef-opens-faults:
 	tests/cases/spef_opens_faults.sh $(BUILD)/$(TOP)/views/$(TOP)_slow.spef
 
+# A diode beside each SRAM input and each gate that an SRAM output drives, on
+# the final database (scripts/check_macro_diodes.tcl)
+macro-diodes:
+	ODB=$(FINAL) openroad -no_init -no_splash -exit scripts/check_macro_diodes.tcl
+
+# Antenna ratios of the final GDS, the SRAMs' own metal and gates included,
+# with drivers and diodes counted only from the metal that joins them
+# (scripts/antenna_strict.sh). The deck ran 587 s on 6 threads on D14's GDS.
+# The same deck also runs in the sign-off command's drc check ([decks] in
+# signoff/rda_ctb.toml), which reads it from the build folder: make
+# antenna-deck writes it there.
+ANTENNA_THREADS ?= 8
+
+antenna-deck:
+	scripts/antenna_strict.sh --deck $(BUILD)/antenna
+
+antenna-strict: $(BUILD)/$(TOP)/6_final.gds
+	scripts/antenna_strict.sh $< $(BUILD)/antenna $(ANTENNA_THREADS)
+
+# Both checks on bad layouts: a plate on an inverter's input, and a copy of
+# the final database with one diode at an SRAM pin removed
+antenna-faults:
+	tests/cases/antenna_faults.sh $(FINAL)
+
 ci: docs bench probes place early check scan xcheck
 
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
-signoff: final views
+signoff: final views antenna-deck
 	signoff run $(CONFIG) -j 12 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
 	tclsh scripts/check_cells.tcl $(FINAL)
 	tclsh scripts/hold_share.tcl $(FINAL)
 	for corner in slow fast; do \
 	    CORNER=$$corner tclsh scripts/clock_report.tcl $(FINAL) $(BUILD)/$(TOP)/views/$(TOP)_$$corner.spef; done
 	ODB=$(FINAL) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	ODB=$(FINAL) openroad -no_init -no_splash -exit scripts/check_macro_diodes.tcl
+	scripts/antenna_strict.sh $(BUILD)/$(TOP)/6_final.gds $(BUILD)/antenna $(ANTENNA_THREADS)
 	tests/scan/run.sh $(FINAL)
 	tests/xcheck/run.sh
 

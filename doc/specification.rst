@@ -671,6 +671,42 @@ VDD and VSS straps alternate at half the pitch of one net. The widths hold the
 static drop of section 8.6, and the Metal5 straps over the macros are kept
 narrow enough to leave Metal5 tracks for the read buses.
 
+3.6 Antenna diodes at the macros
+--------------------------------
+
+The SRAM's abstract gives each input its gate area and the part of the
+macro's own Metal2 that the pin carries, and nothing of the metal further
+inside or of where the macro's own drivers join their output pins. The flow's
+antenna check and repair (check_antennas, repair_antennas) and the sign-off
+antenna check, which is check_antennas on the routed wires, judge the nets
+that cross the macro edge from that abstract. On the GDS, with the macro's
+metal and gates, a gate behind an SRAM input can collect more metal than the
+ratio of 200 allows, and so can a gate that an SRAM output drives, since the
+output's driver joins the net only through the macro's own metal.
+
+Every signal input of each SRAM (218 a macro, 1,744 in all, tied BIST pins
+included) and every gate that an SRAM output drives therefore gets an
+sg13g2_antennanp of its own (flow/macro_diodes.tcl). A diode counts only from
+the metal that joins it, so it stands beside what it protects: in line with
+the SRAM pin in the first or second row outside the halo, or on the gate's
+own site. The diodes go in at global route ahead of the first route, are
+legalised and then stand FIRM, so that later legalisation does not move them.
+At global route they are off their nets until repair_design is done, because
+the timer counts them as fanout where sign-off does not; in the repair stage
+they stay on their nets during the repairs, since taking a pin off its net
+after the parasitics are read stops the resizer. After the repairs each
+diode goes back on the net that its pin is then on, so that it follows its
+pin onto a net that a buffer has made. A gate that a repair puts behind an
+SRAM output, and a pin whose diode lies more than 60 um (SRAM pin) or 30 um
+(gate) from it, x plus y, gets a diode of its own, at global route and in
+each round of the repair stage.
+
+make macro-diodes holds the final database to this rule
+(scripts/check_macro_diodes.tcl), and make antenna-strict measures the final
+GDS with the SRAMs' own metal and gates: it runs a copy of the kit's antenna
+deck in which a driver or a diode counts only at the layers from which it is
+joined (scripts/antenna_strict.sh).
+
 4 Units
 =======
 

@@ -35,7 +35,7 @@ $(FLOW_RESULTS)/5_2_coarse.odb: $(FLOW_STAMPS)/coarse.sha
 # ------------------------------------------------------------------------------
 
 # The stage leaves the clock tree alone and reads no clock tree script.
-ECO_INPUTS := $(FLOW_RESULTS)/5_2_coarse.odb $(filter-out flow/clock_balance.tcl,$(STAGE_SCRIPTS)) flow/eco.tcl flow/reroute.tcl flow/trunk_layers.tcl scripts/spef_opens.py
+ECO_INPUTS := $(FLOW_RESULTS)/5_2_coarse.odb $(filter-out flow/clock_balance.tcl,$(STAGE_SCRIPTS)) flow/eco.tcl flow/reroute.tcl flow/trunk_layers.tcl flow/macro_diodes.tcl scripts/spef_opens.py
 
 .PHONY: eco
 

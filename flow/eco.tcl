@@ -8,6 +8,7 @@ source $flow_dir/report.tcl
 source $flow_dir/trunk_layers.tcl
 source $flow_dir/clock_report.tcl
 source $flow_dir/reroute.tcl
+source $flow_dir/macro_diodes.tcl
 set ::clock_tree_built 1
 load_stage $results_dir/5_2_coarse.odb
 
@@ -282,6 +283,9 @@ while {$round < $max_rounds && ![is_clean [lindex $history end]]} {
     # extraction, below the library's limit, and cost up to 1.3 ns of setup
     # each. Every data net is held to 1.2 ns during repair, and the limit is
     # lifted again afterwards, so that the reports judge the library's.
+    # The diodes at the SRAMs stay on their nets during the repairs, and
+    # repair_design counts them as fanout: taking a pin off its net after
+    # the parasitics are read stops the resizer (EST-0104).
     set_max_transition $repair_slew [current_design]
     repair_design -slew_margin 20 -cap_margin 20
 
@@ -353,6 +357,19 @@ while {$round < $max_rounds && ![is_clean [lindex $history end]]} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+
+    # Each diode follows its pin onto the net that a buffer put in front of
+    # the pin made; a diode out of reach of its pin, whose gate a repair
+    # moved, goes; and a gate that a repair put behind an SRAM output gets a
+    # diode of its own, legalised with every other cell held, or none if no
+    # site within reach is free (flow/macro_diodes.tcl). No resizer command
+    # follows in this round, and the next one estimates the parasitics afresh.
+    puts "eco round $round: [attach_macro_diodes] diodes at the SRAMs joined and removed"
+    puts "eco round $round: [prune_macro_diodes] diodes at the SRAMs out of reach removed"
+    set new_diodes [place_macro_diodes]
+    lassign [legalise_macro_diodes $new_diodes 1] kept moved
+    puts "eco round $round: [llength $kept] of [llength $new_diodes] diodes at the SRAMs added,\
+        moved up to $moved um in legalisation"
     check_placement -verbose
 
     # Wires of changed and moved nets
@@ -409,6 +426,13 @@ while {$round < $max_rounds && ![is_clean [lindex $history end]]} {
 
 check_placement -verbose
 check_antennas -report_file $reports_dir/5_2_eco_antennas.txt
+# A pin left without its diode within reach is reported here and fails the
+# project's check of the final database (scripts/check_macro_diodes.tcl).
+set misses [macro_diode_misses]
+puts "eco: [llength $misses] pins at the SRAMs without a diode within reach"
+foreach miss $misses {
+    puts "eco: no diode within reach: $miss"
+}
 if {![design_is_routed]} {
     error "the design has unrouted nets"
 }

@@ -46,7 +46,7 @@ PLACE_INPUTS     := $(FLOW_RESULTS)/2_floorplan.odb $(SDC_FILES) $(DONT_USE_FILE
 STAGE_SCRIPTS    := $(SDC_FILES) $(DONT_USE_FILE) flow/setup.tcl flow/report.tcl flow/clock_report.tcl \
                     flow/clock_balance.tcl
 CTS_INPUTS       := $(FLOW_RESULTS)/3_place.odb $(STAGE_SCRIPTS) flow/cts.tcl flow/clock_tree.tcl flow/mirror.tcl
-GROUTE_INPUTS    := $(FLOW_RESULTS)/4_cts.odb $(STAGE_SCRIPTS) flow/global_route.tcl flow/trunk_layers.tcl
+GROUTE_INPUTS    := $(FLOW_RESULTS)/4_cts.odb $(STAGE_SCRIPTS) flow/global_route.tcl flow/trunk_layers.tcl flow/macro_diodes.tcl
 ROUTE_INPUTS     := $(FLOW_RESULTS)/5_1_grt.odb $(STAGE_SCRIPTS) flow/route.tcl
 FINAL_INPUTS     := $(FLOW_RESULTS)/5_3_trim.odb $(STAGE_SCRIPTS) flow/final.tcl
 

@@ -8,6 +8,7 @@ source $flow_dir/report.tcl
 source $flow_dir/trunk_layers.tcl
 source $flow_dir/clock_report.tcl
 source $flow_dir/clock_balance.tcl
+source $flow_dir/macro_diodes.tcl
 set ::clock_tree_built 1
 load_stage $results_dir/4_cts.odb
 set_fitted_parasitics
@@ -32,6 +33,26 @@ set layer_adjustments {
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# ------------------------------------------------------------------------------
+# Diodes at the SRAMs
+# ------------------------------------------------------------------------------
+
+# Diodes beside each SRAM input and each gate that an SRAM drives (see
+# flow/macro_diodes.tcl) are placed before the first route and repair, so
+# that they take their sites beside the pins before repair fills the rows.
+set new_diodes [place_macro_diodes]
+lassign [legalise_macro_diodes $new_diodes 0] kept moved
+puts "macro diodes: [llength $kept] of [llength $new_diodes] placed before routing,\
+    moved up to $moved um in legalisation"
+global_connect
+
+# The timer counts a diode as a load, and repair_design would buffer nets for
+# the fanout of their diodes, which sign-off does not count. The diodes stay
+# off their nets until repair_design is done, and then join the nets that
+# their pins are on (flow/macro_diodes.tcl), so that timing repair and the
+# repair stage see their load.
+puts "macro diodes: [detach_macro_diodes] taken off their nets until repair_design is done"
 
 # ------------------------------------------------------------------------------
 # Global routing
@@ -79,6 +100,7 @@ unset_case_analysis [get_ports scan_en]
 set_max_transition 1.5 [current_design]
 repair_design -slew_margin 10
 global_route -start_incremental
+puts "macro diodes: [attach_macro_diodes] joined and removed after repair_design"
 detailed_placement
 set overflow [route_globally -end_incremental]
 
@@ -95,9 +117,29 @@ set_case_analysis 0 [get_ports scan_en]
 # Antennas
 # ------------------------------------------------------------------------------
 
+# Each diode joins the net that its pin is on after the repairs, which may be
+# a new one. The diodes stand FIRM from their first legalisation on, so that
+# the repairs' legalisation leaves them beside their pins. A diode out of
+# reach of its pin, whose gate a repair moved, goes; a gate that repair put
+# behind an SRAM output, and a pin without a diode, gets one, which may move
+# standard cells aside and is removed again if it finds no site within reach.
+proc add_macro_diodes {tag} {
+    global overflow
+    global_route -start_incremental
+    puts "macro diodes: [attach_macro_diodes] joined and removed $tag"
+    puts "macro diodes: [prune_macro_diodes] out of reach removed $tag"
+    set new_diodes [place_macro_diodes]
+    lassign [legalise_macro_diodes $new_diodes 0] kept moved
+    puts "macro diodes: [llength $kept] of [llength $new_diodes] placed $tag,\
+        moved up to $moved um in legalisation"
+    set overflow [route_globally -end_incremental]
+}
+add_macro_diodes "after repair"
+
 # Diodes go in at global route with a margin on the ratio, because each
 # repair after detailed routing costs another routing pass.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+add_macro_diodes "after antenna repair"
 check_placement -verbose
 global_connect
 
@@ -113,6 +155,14 @@ report_clock_buffers 5_1_grt
 set handle [open $reports_dir/5_1_grt_overflow.txt w]
 puts $handle "overflow $overflow"
 close $handle
+
+# A pin left without a diode within reach is reported here and fails the
+# project's check of the final database (scripts/check_macro_diodes.tcl).
+set misses [macro_diode_misses]
+puts "macro diodes: [llength $misses] pins without a diode within reach"
+foreach miss $misses {
+    puts "macro diodes: no diode within reach: $miss"
+}
 
 check_register_gates $gates_before
 release_trunk_layers $held_clock_nets

@@ -16,6 +16,18 @@ odb   = "$results/6_final.odb"
 gds   = "$results/6_final.gds"
 
 # ------------------------------------------------------------------------------
+#  Decks
+# ------------------------------------------------------------------------------
+
+# The antenna rules measured on the GDS with the SRAMs' own metal and gates,
+# a driver or a diode counted only from the metal that joins it: a copy of
+# the kit's antenna deck that scripts/antenna_strict.sh --deck writes into the
+# build folder (make antenna-deck). check_antennas, which the antenna check
+# runs, reads the SRAMs from their abstract.
+[decks]
+own = ["build/antenna/antenna_strict.drc"]
+
+# ------------------------------------------------------------------------------
 #  Hand-off views
 # ------------------------------------------------------------------------------
 
