@@ -39,6 +39,7 @@ D12    repair      +0.483    0         +0.016    0         \-     \-          po
 D12s   sign-off    +0.532    0         +0.028    0         0      848,858     power.rst
 D13    sign-off    +0.342    0         +0.050    0         0      853,784     power.rst
 D14    sign-off    +0.326    0         +0.051    0         0      860,751     port_faults.rst
+D15    sign-off    +0.443    0         -0.004    0         0      \-          antenna.rst
 =====  ==========  ========  ========  ========  ========  =====  ==========  ===========================
 
 Hold is not judged before the clock tree, because the clocks are still ideal.
@@ -214,4 +215,16 @@ pending rows only; mutants 29 of 30 and 20 of 20). The
 project's checks passed (check_cells, hold_share 0.21%, clock_report at both
 corners, check_floorplan and the scan shift simulation on the final
 database, and the four-state check on the RTL).
+
+D15 is D14's RTL with the antenna diodes at the SRAMs (runs/antenna.rst),
+built from synthesis in this checkout's build folder with
+``make final views TRIM_TRIALS=0 FLOW_THREADS=8`` at commit 212fa3e, its
+timing models copied into views/ by ``make views-copy``, and judged by
+``signoff run signoff/rda_ctb.toml -j 11``, whose drc check now runs the
+strict antenna deck as an own deck. The WNS is the repair stage's own
+figure on its last extraction; hold is sign-off's fast corner (-0.031 ns at
+the slow corner). The strict deck finds no marker on D15's GDS, and the run
+ends in SIGNOFF FAIL on electrical, slack and clocks (runs/antenna.rst,
+section 5). The project checks other than ``make macro-diodes`` (which
+fails on four pins) were not run on D15.
 

@@ -1,0 +1,143 @@
+=================================
+Antenna diodes at the SRAM pins
+=================================
+
+1 Fault
+=======
+
+check_antennas, in the flow and in the sign-off command's antenna check,
+judges a net that crosses an SRAM's edge from the macro's abstract. The
+abstract gives each SRAM input its gate area and the Metal2 that the pin
+carries (ANTENNAPARTIALMETALAREA 0.72 to 12.2 um2 a pin), but not the metal
+further inside the macro, nor where the macro's own output drivers join their
+pins. Measured on the GDS with the SRAMs' metal and gates, a gate behind an
+SRAM input of build D14 holds more metal than the ratio of 200 allows, while
+check_antennas finds no violation. The kit's antenna deck does not show it
+either, since it counts any diffusion on a net as protection at every layer,
+also where only a higher metal joins it to the gate.
+
+2 Check
+=======
+
+``make antenna-strict`` (scripts/antenna_strict.sh) writes a copy of the kit's
+antenna deck into the build folder, with three edits: the diode flag of the
+deck is always 0, and each layer's ratio is 0 where the net, built up to that
+layer, holds a diffusion of more than 0.16 um2, and counted otherwise. A
+driver or a diode therefore counts only from the metal that joins it. The
+copy runs on the whole final GDS, SRAMs included, and
+scripts/antenna_report.py reads its report: every marker fails, as do a
+report without one of the deck's 31 rules and a marker whose ratio cannot be
+read. ``make antenna-faults`` shows the check failing on an sg13g2_inv_1 whose
+input carries a Metal1 plate of 100 um2 (ratio 415.4 on Metal1 and above) and
+passing on the same layout with an sg13g2_antennanp joined on Metal1, and on
+the inverter alone.
+
+3 D14
+=====
+
+The final GDS of D14, built again from commit 65b306e in a scratch folder
+with ``make final TRIM_TRIALS=0 FLOW_THREADS=8`` (the repair stage ended on
+D14's figures: setup +0.326 ns, hold +0.050 ns fast), gave 30 markers under
+``scripts/antenna_strict.sh`` on 6 threads (587 s), on three gates in the
+SRAMs, each marker repeated on every layer from the first one over the limit::
+
+  Ant.b_Metal3 to TopMetal2  ratio 236.1  gates at (911.80, 685.83) and
+                                          (911.80, 687.64) um, in banks[0]
+  Ant.b_Metal3               ratio 204.9  gates at x 977.12 um, y 305.31 and
+                                          307.12 um (banks[4]), 232.36 and
+  Ant.b_Metal4 to TopMetal2  ratio 205.6  234.17 um (banks[5])
+
+The gates lie inside the macros, 31 um above the pin edge of banks[0], 6 um
+above that of banks[4] and 7 um below that of banks[5]. The report gives
+gates, not nets, and the SRAM pins that they sit behind were not traced.
+
+The same deck also runs in the sign-off command's drc check, as an own deck
+(signoff/rda_ctb.toml, [decks]). ``signoff run signoff/rda_ctb.toml --only drc
+-D results=<D14 rebuilt> -j 4`` on the same final database and GDS failed drc
+on five items, own/antenna_strict/Ant.b_Metal3 to Ant.b_TopMetal2, six
+markers each at the places above, and passed the kit's decks (1,899 s; the
+own deck on one thread took about 12 minutes of it).
+
+4 Flow
+======
+
+The flow now puts an sg13g2_antennanp beside each signal input of each SRAM
+(218 a macro, 1,744 in all) and beside each gate that an SRAM output drives
+(384 at the clock tree stage), as the design specification, section 3.6,
+describes (flow/macro_diodes.tcl, called from flow/global_route.tcl and
+flow/eco.tcl). Each diode carries the name of its pin as a property, so that
+it can follow the pin onto a new net after a repair, and stands FIRM from
+its first legalisation on. Three earlier forms of the same stage were tried
+on this RTL and taken out again before the build below:
+
+- Diodes free to move in later legalisation: at the end of the global route
+  stage 110 pins lay more than 50 um from their diodes, since the repairs'
+  legalisation had pushed them away; with a reach of 60 um and new diodes
+  placed in three passes after the repairs and three after antenna repair,
+  each pass pushed more out (58, 19 and 32; 69, 76 and 103), and 133 pins
+  were left without one.
+- Diodes on their nets during repair_design at global route: the resizer
+  counted them as fanout and buffered nets for them, and its buffers split
+  pins from their diodes (one such net held four A_BM pins of banks[2], their
+  four diodes and two more loads). Setup at the end of that stage was
+  -0.040 ns, against +0.076 ns on D14 rebuilt and +0.122 ns with the diodes
+  off their nets during repair_design.
+- In the repair stage, a second diode for each pin whose first lay out of
+  reach: such diodes, up to 300 um from their gates after a repair had moved
+  the gate, stayed on the nets as wire, and the second round of the repair
+  stage ended with 8 slew and 9 capacitance violators (SRAM A_BM inputs of
+  banks[0] and banks[1] up to 1.16 ns, and A_DOUT outputs of banks[1] up to
+  0.17 pF against 0.06 pF). That run was stopped in its third round.
+
+Taking a diode off its net after the repair stage has read the parasitics
+stops the resizer (EST-0104), so in that stage the diodes stay on their nets
+during the repairs and are moved, removed or added only after them.
+
+5 D15
+=====
+
+D15 is the RTL of D14 built with this flow from synthesis,
+``make final views TRIM_TRIALS=0 FLOW_THREADS=8`` at commit 212fa3e. Its
+global route stage placed 2,128 diodes before routing (moved up to 27.26 um
+in legalisation), removed one out of reach and added two after repair, and
+ended with setup +0.122 ns at global route and no pin without its diode.
+The repair stage ran its four rounds:
+
+=====  =========  ==========  ==========  =====  ===========  ============
+Round  Setup      Hold, slow  Hold, fast  Slew   Capacitance  Diodes added
+=====  =========  ==========  ==========  =====  ===========  ============
+1      +0.237 ns  +0.121 ns   +0.018 ns   2      13           58 of 59
+2      +0.529 ns  +0.164 ns   +0.050 ns   0      6            19 of 23
+3      +0.148 ns  +0.126 ns   +0.041 ns   0      3            5 of 10
+4      +0.444 ns  -0.031 ns   -0.004 ns   2      3            4 of 8
+=====  =========  ==========  ==========  =====  ===========  ============
+
+(figures of the stage's own extraction after each round; a diode that found
+no free site within reach was removed again). The final database holds 2,215
+diodes at the SRAMs, and 2,620 sg13g2_antennanp in all.
+
+On D15's GDS ``scripts/antenna_strict.sh`` found no marker (699 s on 4
+threads). ``make macro-diodes`` fails on four gates without a diode within
+30 um: wire13408/A (banks[1].bank.sram_dout[17]) and limit_buffer_4513539,
+4613540 and 4713541, repair buffers behind SRAM outputs.
+
+``signoff run signoff/rda_ctb.toml -j 11`` on D15, with its timing models in
+views/, passed antenna, routing, lvs, equiv, bench, coverage, mutants,
+power, ir, sdc and the other groups that had finished when this record was
+written, left the three hand-off SDCs open on their pending rows, and
+failed:
+
+- electrical: capacitance at banks[5] and banks[1] A_DOUT[12] and one more
+  A_DOUT pin, worst 122 fF against 64 fF at the slow corner; slew at A_DIN[38]
+  of banks[0] and banks[1], 0.604 ns against 0.595 ns;
+- slack: one hold endpoint, bank_data[79]_reg/Q to bank_data[80]_reg/SCD,
+  -0.031 ns slow, -0.009 ns typical, -0.004 ns fast, in every mode;
+- clocks: clock slew at the typical corner, 364.65 ps at
+  bank_data[351]_reg/CLK against 150 ps, 27 of 7,730 pins over. Its leaf net
+  clock_leaf_net_1791 drives four flip-flops and two diodes of
+  repair_antennas; the cause was not analysed.
+
+The capacitance misses follow from the diodes behind the SRAM outputs: each
+adds its wire to the output's net, the stage then buffers the output at the
+macro edge, and that buffer needs a diode of its own in the same rows.
+No ECO was run on D15.

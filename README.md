@@ -9,7 +9,7 @@ An AXI4-Lite port at half the core clock holds the enables, SYNC and the error
 counters. The block is built flat in IHP SG13G2 at 140 MHz from the approved
 cell list, with an L-shaped outline.
 
-![Routed layout, build D14](runs/rda_ctb_layout.png)
+![Routed layout, build D15](runs/rda_ctb_layout.png)
 
 Release 1.1 is the current release (commit 007b0b1, run R9). Release 1.2,
 which recovers power and mends six faults at the ports (design review E-2
@@ -23,25 +23,37 @@ mean clock arrivals come back to those of release 1.0's hand-off SDC, and
 with them the SDC itself (design specification, section 2.6); it has not yet
 reached them.
 
-Build D14 is the layout of the RTL at commit ce61495, which holds every
-mend (built from synthesis in this checkout's build folder with
-`make final views TRIM_TRIALS=0 FLOW_THREADS=8`, that is without the trim,
-and judged by `signoff run signoff/rda_ctb.toml -j 9`). The first run of
-the command passed 29 groups. The hand-off views failed: the timing models,
-which views/ now takes from D14, and the three SDCs, whose mean clock
-arrivals came out at 2.825 ns (core_clk) and 2.816 ns (reg_clk) against
-release 1.0's 3.053 and 2.965 ns. The record check was open on its three
-pending rows: the power and the count of excepted endpoints, which release
-1.2 changes by design, and the setup slack (+0.326 ns against the record's
-0.496 ns, with a tolerance of 0.143 ns). A second run of the command on the
-same results, with D14's timing models in views/ and the bench's two new
-mutant cases, ended in SIGNOFF OPEN: 29 groups pass and the two others are
-open on pending rows only. Every project check passes (check_cells,
-hold_share 0.21%, clock_report at both corners, check_floorplan, the scan
-shift simulation and the four-state check). D14
-was built without the trim, because the trim's detailed routes first left
-nets without a wire and then stopped on D13 (runs/power.rst, section 8).
-Release 1.2 is therefore not cut.
+Build D15 is the layout of the same RTL with an antenna diode beside every
+SRAM input and every gate that an SRAM output drives (design specification,
+section 3.6; runs/antenna.rst), built from synthesis in this checkout's build
+folder with `make final views TRIM_TRIALS=0 FLOW_THREADS=8` at commit
+212fa3e, that is without the trim, and judged by
+`signoff run signoff/rda_ctb.toml -j 11` with D15's timing models in views/.
+On D14's GDS the SRAMs' own metal put six gates, two in each of three SRAMs, over the antenna
+ratio of 200 (236.1 and 205.6) while every antenna check passed, because
+check_antennas reads the SRAMs from their abstract. The sign-off command now
+also runs a copy of the kit's antenna deck in which a driver or a diode
+counts only from the metal that joins it, as an own deck in its drc check;
+on D14's GDS it failed drc on five items. On D15 the deck finds
+no marker (scripts/antenna_strict.sh, 699 s on 4 threads), and the sign-off
+antenna check passes. D15 is not signed off: its run of the command
+(SIGNOFF FAIL) fails electrical (capacitance of three SRAM A_DOUT outputs,
+worst banks[5] A_DOUT[12] at 122 fF against 64 fF; slew of A_DIN[38] of
+banks[0] and banks[1] at 0.604 ns against 0.595 ns), slack (one hold
+endpoint, bank_data[79]_reg/Q to bank_data[80]_reg/SCD, -0.031 ns slow,
+-0.004 ns fast) and clocks (clock slew at the typical corner, 364.65 ps at
+bank_data[351]_reg/CLK against 150 ps, 27 pins over), and
+`make macro-diodes` fails on four repair buffers behind SRAM outputs that
+found no free site for a diode within 30 um. The repair stage ended its
+fourth and last round with these misses. The table below still gives D14's
+figures.
+
+D14, the layout of the RTL at commit ce61495 without these diodes, ended its
+second sign-off run in SIGNOFF OPEN (29 groups pass, the hand-off SDCs and
+the record check open on pending rows; setup +0.326 ns, hold +0.051 ns fast,
+38.256 mW). D14 and D15 were built without the trim, because the trim's
+detailed routes first left nets without a wire and then stopped on D13
+(runs/power.rst, section 8). Release 1.2 is therefore not cut.
 
 Earlier builds of release 1.2's power RTL (before the mends) are in
 runs/power.rst: D11 (37.12 mW, core_clk mean 15 ps short) and D12s
@@ -133,7 +145,7 @@ shift simulation and the four-state check.
 | `make place` | Synthesis, floorplan and placement into build/rda_ctb |
 | `make ci` | The checks of continuous integration |
 | `make signoff` | The flow to GDS with the clock arrival trim, the views, `signoff run` and the project's checks |
-| `make final views TRIM_TRIALS=0` | The layout without the clock arrival trim, as builds D13 and D14 were made (design specification, section 2.6) |
+| `make final views TRIM_TRIALS=0` | The layout without the clock arrival trim, as builds D13 to D15 were made (design specification, section 2.6) |
 | `make views` | The hand-off views of the final database (doc/integration.rst) |
 | `make views-copy` | The views that are committed under views/ |
 | `make runs-picture`, `make runs-congestion` | The pictures under runs/ |
@@ -146,6 +158,9 @@ shift simulation and the four-state check.
 | `make handoff-compare` | Port slacks under the flow's and the hand-off SDC (doc/integration.rst, section 7) |
 | `make power-estimate STAGE=4_cts` | Workload power at the typical corner on a stage's database, before routing (runs/power.rst) |
 | `make arcs`, `make arcs-faults` | Timing model arcs against release 1.1's, and the compare on a model that lost an arc |
+| `make macro-diodes` | A diode of its own beside each SRAM input and each gate that an SRAM output drives, on the final database (scripts/check_macro_diodes.tcl) |
+| `make antenna-strict` | Antenna ratios of the final GDS with the SRAMs' metal and gates, drivers and diodes counted only from the metal that joins them (scripts/antenna_strict.sh, about 10 minutes on 6 threads) |
+| `make antenna-faults` | Both checks on bad layouts: a Metal1 plate on an inverter's input, and a final database with one SRAM pin's diode removed |
 
 `make signoff SIGNOFF_FLAGS=--record` also renews runs/signoff.csv, and
 `SIGNOFF_FLAGS=--release` applies the release bars. The command takes only
@@ -172,6 +187,29 @@ signoff/pending holds six rows, with D14's figures: the three hand-off
 SDCs, and the power, the count of excepted endpoints and the setup slack of
 the record check. Release 1.2 is not cut until they are closed. Further
 points, written down plainly:
+
+- D15 (antenna diodes at the SRAMs) misses sign-off and a project check, as
+  the status above lists: A_DOUT capacitance (3 pins, up to 122 fF against
+  64 fF), A_DIN[38] slew (2 pins, 0.604 ns against 0.595 ns), one hold
+  endpoint (-0.031 ns slow), clock slew at the typical corner (27 pins, up to
+  364.65 ps against 150 ps, on a leaf net that also carries two diodes of
+  repair_antennas; the cause was not analysed), and four repair buffers
+  behind SRAM outputs without a diode within 30 um (make macro-diodes). The
+  diode of a gate behind an SRAM output adds its wire to the output's net,
+  and the repair stage's buffer at the output then needs a diode of its own
+  in the same crowded rows; the stage stopped after its fourth round. No ECO
+  was run on D15.
+- The sign-off command's antenna check runs check_antennas, which reads the
+  SRAMs from their abstract and does not see the metal and gates inside
+  them. The strict copy of the kit's antenna deck stands in for it: it runs
+  as an own deck in the command's drc check ([decks] in signoff/rda_ctb.toml,
+  written into the build folder by `make antenna-deck`, which `make signoff`
+  runs first), and with its ratios as `make antenna-strict`. A run of the
+  command without that file fails drc.
+- The flow's timer counts the diodes at the SRAMs as fanout, which sign-off
+  does not; in the repair stage they stay on their nets during repair, so
+  repair_design buffers some nets for them (30 fanout violators in the
+  stage's last round by the flow's count).
 
 - The trim (design specification, section 2.6) reached reg_clk's arrival
   within 0.12 ps on D11 but left core_clk 15.4 ps early; on D12 neither
@@ -207,7 +245,7 @@ points, written down plainly:
   at the wide width was not measured.
 - Release 1.2's record run and its release run (two clean builds, then
   `make signoff SIGNOFF_FLAGS=--release`) have not been made. views/ holds
-  D14's timing models (runs/README.rst says how D14 was built).
+  D15's timing models (runs/README.rst says how D15 was built).
 - Lever L3 (leaves sg13g2_buf_2, branch buffers sg13g2_buf_4) saved 2.09 mW
   more at the clock tree stage but cost 0.21 ns of setup at global route
   (runs/power.rst). The taps are still balanced with delay stages, the SRAM
