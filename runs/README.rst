@@ -225,6 +225,9 @@ strict antenna deck as an own deck. The WNS is the repair stage's own
 figure on its last extraction; hold is sign-off's fast corner (-0.031 ns at
 the slow corner). The strict deck finds no marker on D15's GDS, and the run
 ends in SIGNOFF FAIL on electrical, slack and clocks (runs/antenna.rst,
-section 5). The project checks other than ``make macro-diodes`` (which
-fails on four pins) were not run on D15.
+section 5). On D15's final database check_cells, hold_share (0.22%) and
+check_floorplan pass, ``make macro-diodes`` fails on four pins, and
+clock_report fails at the slow corner (core_clk skew 0.837 ns against 0.80 ns)
+and passes at the fast one; the scan shift simulation and the four-state
+check were not run on D15.
 

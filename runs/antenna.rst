@@ -140,4 +140,7 @@ failed:
 The capacitance misses follow from the diodes behind the SRAM outputs: each
 adds its wire to the output's net, the stage then buffers the output at the
 macro edge, and that buffer needs a diode of its own in the same rows.
-No ECO was run on D15.
+No ECO was run on D15. On its final database check_cells, hold_share
+(0.22%) and check_floorplan pass; clock_report fails at the slow corner
+(core_clk skew 0.837 ns against 0.80 ns) and passes at the fast one; the
+scan shift simulation and the four-state check were not run on D15.

@@ -193,7 +193,8 @@ points, written down plainly:
   64 fF), A_DIN[38] slew (2 pins, 0.604 ns against 0.595 ns), one hold
   endpoint (-0.031 ns slow), clock slew at the typical corner (27 pins, up to
   364.65 ps against 150 ps, on a leaf net that also carries two diodes of
-  repair_antennas; the cause was not analysed), and four repair buffers
+  repair_antennas; the cause was not analysed; clock_report gives core_clk
+  a skew of 0.837 ns against 0.80 ns at the slow corner), and four repair buffers
   behind SRAM outputs without a diode within 30 um (make macro-diodes). The
   diode of a gate behind an SRAM output adds its wire to the output's net,
   and the repair stage's buffer at the output then needs a diode of its own
