@@ -224,7 +224,7 @@ timing models copied into views/ by ``make views-copy``, and judged by
 strict antenna deck as an own deck. The WNS is the repair stage's own
 figure on its last extraction; hold is sign-off's fast corner (-0.031 ns at
 the slow corner). The strict deck finds no marker on D15's GDS, and the run
-ends in SIGNOFF FAIL on electrical, slack and clocks (runs/antenna.rst,
+ends in SIGNOFF FAIL on electrical, slack, clocks and record (runs/antenna.rst,
 section 5). On D15's final database check_cells, hold_share (0.22%) and
 check_floorplan pass, ``make macro-diodes`` fails on four pins, and
 clock_report fails at the slow corner (core_clk skew 0.837 ns against 0.80 ns)

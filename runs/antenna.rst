@@ -122,10 +122,14 @@ threads). ``make macro-diodes`` fails on four gates without a diode within
 4613540 and 4713541, repair buffers behind SRAM outputs.
 
 ``signoff run signoff/rda_ctb.toml -j 11`` on D15, with its timing models in
-views/, passed antenna, routing, lvs, equiv, bench, coverage, mutants,
-power, ir, sdc and the other groups that had finished when this record was
-written, left the three hand-off SDCs open on their pending rows, and
-failed:
+views/, ended in SIGNOFF FAIL: 26 groups pass, drc among them with the own
+deck (2,090 s), antenna, routing, lvs, equiv, gatesim, bench, coverage,
+mutants, power (38.447 mW), ir and sdc; setup is +0.444 ns; the three
+hand-off SDCs stay open on their pending rows; record fails on cell area
+(875,470 um2 against 853,680 within 17,100) and wire length (3,020,100 um
+against 2,954,600 within 59,100) besides its pending rows, and on the
+pending row of setup slack, under which nothing failed any more (removed);
+and it fails:
 
 - electrical: capacitance at banks[5] and banks[1] A_DOUT[12] and one more
   A_DOUT pin, worst 122 fF against 64 fF at the slow corner; slew at A_DIN[38]

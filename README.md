@@ -36,8 +36,10 @@ also runs a copy of the kit's antenna deck in which a driver or a diode
 counts only from the metal that joins it, as an own deck in its drc check;
 on D14's GDS it failed drc on five items. On D15 the deck finds
 no marker (scripts/antenna_strict.sh, 699 s on 4 threads), and the sign-off
-antenna check passes. D15 is not signed off: its run of the command
-(SIGNOFF FAIL) fails electrical (capacitance of three SRAM A_DOUT outputs,
+antenna and drc checks pass (drc with the own deck). D15 is not signed
+off: its run of the command ends in SIGNOFF FAIL (26 groups pass; the
+hand-off SDCs open on their pending rows; record fails on cell area and wire
+length besides its pending rows) and fails electrical (capacitance of three SRAM A_DOUT outputs,
 worst banks[5] A_DOUT[12] at 122 fF against 64 fF; slew of A_DIN[38] of
 banks[0] and banks[1] at 0.604 ns against 0.595 ns), slack (one hold
 endpoint, bank_data[79]_reg/Q to bank_data[80]_reg/SCD, -0.031 ns slow,
@@ -183,9 +185,9 @@ result in it is rebuilt from the committed files.
 
 ## Open items
 
-signoff/pending holds six rows, with D14's figures: the three hand-off
-SDCs, and the power, the count of excepted endpoints and the setup slack of
-the record check. Release 1.2 is not cut until they are closed. Further
+signoff/pending holds five rows: the three hand-off SDCs (with D14's
+figures) and the power and the count of excepted endpoints of the record
+check (with D15's). Release 1.2 is not cut until they are closed. Further
 points, written down plainly:
 
 - D15 (antenna diodes at the SRAMs) misses sign-off and a project check, as
@@ -199,7 +201,11 @@ points, written down plainly:
   diode of a gate behind an SRAM output adds its wire to the output's net,
   and the repair stage's buffer at the output then needs a diode of its own
   in the same crowded rows; the stage stopped after its fourth round. No ECO
-  was run on D15.
+  was run on D15. Its record check also fails on cell area (875,470 um2
+  against the record's 853,680 um2 within 17,100) and wire length
+  (3,020,100 um against 2,954,600 um within 59,100), which the 2,215 diodes
+  and their wires and the repair buffers add. Setup at sign-off is
+  +0.444 ns, so the pending row on the record's setup slack was removed.
 - The sign-off command's antenna check runs check_antennas, which reads the
   SRAMs from their abstract and does not see the metal and gates inside
   them. The strict copy of the kit's antenna deck stands in for it: it runs
