@@ -353,10 +353,28 @@ while {$round < $max_rounds && ![is_clean [lindex $history end]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
+    set wanted [dict create]
+    dict for {name inst} $changed {
+        dict set wanted $name [$inst getLocation]
+    }
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+    # A changed cell that finds no free site near the place that repair gave
+    # it lands far away, across an SRAM if its channel is full, and drags its
+    # nets with it; the log names every one moved over 20 um.
+    set far 0
+    dict for {name place} $wanted {
+        lassign $place x y
+        lassign [[dict get $changed $name] getLocation] nx ny
+        set distance [ord::dbu_to_microns [expr {abs($nx - $x) + abs($ny - $y)}]]
+        if {$distance > 20.0} {
+            puts [format "eco round %d: %s moved %.1f um in legalisation" $round $name $distance]
+            incr far
+        }
+    }
+    puts "eco round $round: $far changed cells moved over 20 um in legalisation"
 
     # Each diode follows its pin onto the net that a buffer put in front of
     # the pin made; a diode out of reach of its pin, whose gate a repair

@@ -42,7 +42,7 @@ SYNTH_INPUTS     := $(SYNTH_DESIGN) $(RTL_FILES) $(CELL_LIST) $(DONT_USE_FILE) \
 FLOORPLAN_INPUTS := $(FLOW_RESULTS)/1_synth.v $(SDC_FILES) $(DONT_USE_FILE) \
                     flow/setup.tcl flow/floorplan.tcl flow/io_place.tcl flow/macro_place.tcl flow/pdn.tcl
 PLACE_INPUTS     := $(FLOW_RESULTS)/2_floorplan.odb $(SDC_FILES) $(DONT_USE_FILE) \
-                    flow/setup.tcl flow/place.tcl flow/scan.tcl flow/report.tcl flow/mirror.tcl
+                    flow/setup.tcl flow/place.tcl flow/scan.tcl flow/report.tcl flow/mirror.tcl flow/macro_diodes.tcl
 STAGE_SCRIPTS    := $(SDC_FILES) $(DONT_USE_FILE) flow/setup.tcl flow/report.tcl flow/clock_report.tcl \
                     flow/clock_balance.tcl
 CTS_INPUTS       := $(FLOW_RESULTS)/3_place.odb $(STAGE_SCRIPTS) flow/cts.tcl flow/clock_tree.tcl flow/mirror.tcl

@@ -38,9 +38,12 @@ foreach {layer adjustment} $layer_adjustments {
 # Diodes at the SRAMs
 # ------------------------------------------------------------------------------
 
-# Diodes beside each SRAM input and each gate that an SRAM drives (see
-# flow/macro_diodes.tcl) are placed before the first route and repair, so
-# that they take their sites beside the pins before repair fills the rows.
+# The diodes of the SRAM inputs, reserved at placement, join their pins'
+# nets. Those of the gates that an SRAM drives (see flow/macro_diodes.tcl),
+# and any SRAM input still without one, are placed before the first route
+# and repair, so that they take their sites beside the pins before repair
+# fills the rows.
+puts "macro diodes: [attach_macro_diodes] reserved at placement joined and removed"
 set new_diodes [place_macro_diodes]
 lassign [legalise_macro_diodes $new_diodes 0] kept moved
 puts "macro diodes: [llength $kept] of [llength $new_diodes] placed before routing,\

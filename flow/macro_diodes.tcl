@@ -171,6 +171,110 @@ proc place_macro_diodes {} {
     return $added
 }
 
+# Reserves the diodes of the SRAM inputs before global placement, so that
+# the placer spreads the logic of the pin channels around them rather than
+# filling the channels' rows, which the diodes would otherwise take from the
+# logic at global route. No standard cell is placed yet, so the legaliser
+# cannot run: each diode takes the free sites nearest to its place beside
+# the pin (macro_diode_site) in the rows within reach, in the row's
+# orientation, and stands FIRM. The diodes are left off their nets (see
+# detach_macro_diodes); global route joins them to their pins' nets. Returns
+# the number of diodes reserved and the largest distance from the place
+# beside the pin, in um; a pin with no free site within reach is left to the
+# later stages and reported there.
+proc reserve_macro_diodes {} {
+    global macro_diode_cell macro_diode_property macro_diode_reach
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $macro_diode_cell]
+    if {$master eq "NULL"} {
+        error "macro_diodes: no master $macro_diode_cell"
+    }
+    set width  [$master getWidth]
+    set reach  [ord::microns_to_dbu [dict get $macro_diode_reach macro]]
+
+    # Rows and the sites that placed cells already take.
+    set rows {}
+    set taken [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set site_width [[$row getSite] getWidth]
+        lappend rows [list $row [$box xMin] [$box yMin] [$box xMax] $site_width]
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
+        set box [$inst getBBox]
+        foreach entry $rows {
+            lassign $entry row x0 y0 x1 site_width
+            if {[$box yMin] != $y0 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+            for {set site [expr {([$box xMin] - $x0) / $site_width}]}                 {$x0 + $site * $site_width < [$box xMax]} {incr site} {
+                dict set taken [list $y0 [expr {$x0 + $site * $site_width}]] 1
+            }
+        }
+    }
+
+    set count 0
+    set worst 0
+    set index 0
+    set ranks [dict create]
+    foreach target [macro_diode_targets] {
+        lassign $target kind iterm
+        if {$kind ne "macro"} continue
+        set owner [[$iterm getInst] getName]
+        dict incr ranks $owner
+        if {[macro_diode_served $kind $iterm]} continue
+        lassign [macro_diode_site $kind $iterm $master [expr {[dict get $ranks $owner] % 2}]] want_x want_y
+        lassign [macro_diode_centre [$iterm getBBox]] pin_x pin_y
+
+        # The nearest free run of sites to the place beside the pin, among
+        # the rows whose distance from the pin leaves some reach.
+        set best {}
+        foreach entry $rows {
+            lassign $entry row x0 y0 x1 site_width
+            set dy [expr {abs($y0 + [$master getHeight] / 2 - $pin_y)}]
+            if {$dy >= $reach} continue
+            set sites [expr {($width + $site_width - 1) / $site_width}]
+            set start [expr {round(double($want_x - $x0) / $site_width)}]
+            set last  [expr {($x1 - $x0) / $site_width - $sites}]
+            for {set step 0} {$step <= $reach / $site_width} {incr step} {
+                set found -1
+                foreach site [list [expr {$start - $step}] [expr {$start + $step}]] {
+                    if {$site < 0 || $site > $last} continue
+                    set free 1
+                    for {set k 0} {$k < $sites} {incr k} {
+                        if {[dict exists $taken [list $y0 [expr {$x0 + ($site + $k) * $site_width}]]]} { set free 0; break }
+                    }
+                    if {$free} { set found $site; break }
+                }
+                if {$found < 0} continue
+                set x [expr {$x0 + $found * $site_width}]
+                set distance [expr {abs($x + $width / 2 - $pin_x) + $dy}]
+                if {$distance <= $reach} {
+                    set cost [expr {abs($x - $want_x) + abs($y0 - $want_y)}]
+                    if {$best eq {} || $cost < [lindex $best 0]} {
+                        set best [list $cost $row $y0 $found $sites $x $site_width]
+                    }
+                }
+                break
+            }
+        }
+        if {$best eq {}} continue
+        lassign $best cost row y0 site sites x
+
+        while {[$block findInst macro_diode_$index] ne "NULL"} { incr index }
+        set inst [odb::dbInst_create $block $master macro_diode_$index]
+        odb::dbStringProperty_create $inst $macro_diode_property [macro_diode_pin_name $iterm]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $y0
+        $inst setPlacementStatus FIRM
+        for {set k 0} {$k < $sites} {incr k} {
+            dict set taken [list $y0 [expr {$x + $k * [lindex $best 6]}]] 1
+        }
+        set worst [expr {max($worst, $cost)}]
+        incr count
+    }
+    return [list $count [ord::dbu_to_microns $worst]]
+}
+
 # Pins without a diode within reach: a list of {kind pin-name net-name}.
 proc macro_diode_misses {} {
     set misses {}

@@ -5,6 +5,7 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/setup.tcl
 source $flow_dir/mirror.tcl
+source $flow_dir/macro_diodes.tcl
 load_stage $results_dir/2_floorplan.odb
 
 set_routing_layers -signal [join $signal_layers -]
@@ -52,6 +53,20 @@ set core_left   [ord::dbu_to_microns [$core_box xMin]]
 set core_bottom [ord::dbu_to_microns [$core_box yMin]]
 create_blockage -region [list $core_left $core_bottom $core_right [expr {$block_bottom - $halo}]] \
     -max_density $south_strip_density
+
+# ------------------------------------------------------------------------------
+# Diodes at the SRAM inputs
+# ------------------------------------------------------------------------------
+
+# Each SRAM input gets its antenna diode (flow/macro_diodes.tcl) here, before
+# any standard cell is placed, so that global placement spreads the logic of
+# the pin channels around the diodes. Added at global route instead, the
+# diodes took a quarter of those channels' rows after the placer had filled
+# them to 60%, and the repair stage's legalisation then moved resized and new
+# cells up to 187 um, across an SRAM into the next channel. The diodes stay
+# off their nets until global route.
+lassign [reserve_macro_diodes] reserved worst
+puts "macro diodes: $reserved reserved beside the SRAM inputs, up to $worst um from their places"
 
 # ------------------------------------------------------------------------------
 # Global placement
