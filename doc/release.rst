@@ -165,4 +165,4 @@ recovers power and mends six faults at the ports (design review E-2 to
 E-7, commits f782bee and ce61495), is not yet released. Its state is given
 in the README and in runs/power.rst. It keeps release 1.0's abstract, pin
 tables and hand-off SDCs, which views/ now holds together with the timing
-models of build D14 (runs/README.rst).
+models of build D15 (runs/README.rst).

@@ -418,7 +418,7 @@ detailed route, but the router carries a net's fixed state into its next
 call within a session and then left nets without a wire, so the flow does
 not hold them. The trim has not yet reached the hand-off's figures. The
 make variable TRIM_TRIALS sets the count of trials of both steps, and
-TRIM_TRIALS=0 builds the layout without the trim, as for D13 and D14.
+TRIM_TRIALS=0 builds the layout without the trim, as for D13 to D15.
 
 3 Floorplan
 ===========
@@ -689,9 +689,13 @@ included) and every gate that an SRAM output drives therefore gets an
 sg13g2_antennanp of its own (flow/macro_diodes.tcl). A diode counts only from
 the metal that joins it, so it stands beside what it protects: in line with
 the SRAM pin in the first or second row outside the halo, or on the gate's
-own site. The diodes go in at global route ahead of the first route, are
-legalised and then stand FIRM, so that later legalisation does not move them.
-At global route they are off their nets until repair_design is done, because
+own site. The diodes of the SRAM inputs take their sites before global
+placement, on the free sites nearest their places, so that the placer spreads
+the logic of the pin channels around them; they stay off their nets until
+global route. The diodes of the gates go in at global route ahead of the
+first route and are legalised. Every diode stands FIRM from then on, so that
+later legalisation does not move it. At global route the diodes are off
+their nets until repair_design is done, because
 the timer counts them as fanout where sign-off does not; in the repair stage
 they stay on their nets during the repairs, since taking a pin off its net
 after the parasitics are read stops the resizer. After the repairs each

@@ -39,7 +39,8 @@ D12    repair      +0.483    0         +0.016    0         \-     \-          po
 D12s   sign-off    +0.532    0         +0.028    0         0      848,858     power.rst
 D13    sign-off    +0.342    0         +0.050    0         0      853,784     power.rst
 D14    sign-off    +0.326    0         +0.051    0         0      860,751     port_faults.rst
-D15    sign-off    +0.443    0         -0.004    0         0      \-          antenna.rst
+D15    sign-off    +0.443    0         -0.004    0         0      875,470     antenna.rst
+D16    global rte  +0.117    0         +0.032    0         \-     \-          antenna.rst
 =====  ==========  ========  ========  ========  ========  =====  ==========  ===========================
 
 Hold is not judged before the clock tree, because the clocks are still ideal.
@@ -230,4 +231,10 @@ check_floorplan pass, ``make macro-diodes`` fails on four pins, and
 clock_report fails at the slow corner (core_clk skew 0.837 ns against 0.80 ns)
 and passes at the fast one; the scan shift simulation and the four-state
 check were not run on D15.
+
+D16 is D15's RTL with the SRAM inputs' diodes reserved before global
+placement (runs/antenna.rst, sections 6 and 7), built with
+``make final TRIM_TRIALS=0 FLOW_THREADS=8`` at commit ff5a5c2. Its figures
+are the global route stage's own; the layout was not finished and not
+judged by sign-off.
 

@@ -139,12 +139,72 @@ and it fails:
 - clocks: clock slew at the typical corner, 364.65 ps at
   bank_data[351]_reg/CLK against 150 ps, 27 of 7,730 pins over. Its leaf net
   clock_leaf_net_1791 drives four flip-flops and two diodes of
-  repair_antennas; the cause was not analysed.
+  repair_antennas; section 6 gives the cause.
 
-The capacitance misses follow from the diodes behind the SRAM outputs: each
-adds its wire to the output's net, the stage then buffers the output at the
-macro edge, and that buffer needs a diode of its own in the same rows.
 No ECO was run on D15. On its final database check_cells, hold_share
 (0.22%) and check_floorplan pass; clock_report fails at the slow corner
 (core_clk skew 0.837 ns against 0.80 ns) and passes at the fast one; the
 scan shift simulation and the four-state check were not run on D15.
+
+6 Cause of D15's misses
+=======================
+
+Read on D15's databases with OpenROAD (scripts run outside the repository):
+
+- The four pin channels, between the two SRAMs of a pair whose pin edges
+  face each other, have 11,273 um2 of rows each (five rows between the
+  halos). Global placement filled them to 49.8 to 52.4% and the clock tree
+  stage to 57.7 to 60.3%; the diodes placed at global route took another
+  23.7 to 25.0%, and the final database holds 62.6 to 66.6% logic, 25.3 to
+  25.8% diodes and 8.2 to 11.8% filler there.
+- Global route's legalisation moved no cell more than 60 um. The repair
+  stage's legalisation of its new and resized cells, with every other cell
+  held, moved cells up to 181.8, 186.8 and 185.2 um in rounds 1 to 3: 32
+  cells of the final database lie 60 to 187 um from their places at the
+  clock tree stage, 27 of them bank_data flip-flops that the stage had
+  resized. With no free site in its channel, a cell went across an SRAM
+  into the next channel or the strip under the SRAM block.
+- Capacitance: each of the three A_DOUT pins drives the first of a chain of
+  four sg13g2_buf_4 (limit_buffer_*, the stage's buffers at a driver near its
+  limits), and all four lie across the SRAM, 145 to 153 um from the pin in y (for
+  banks[5] A_DOUT[12] at y 87 to 95 um below the macro, whose pins are at
+  y 239.5 um); the last drives the NAND gate of the read bus in the pin
+  channel. Each round buffered the output at its driver again, and each
+  buffer landed across the SRAM. The diode behind a gate adds little load:
+  banks[5] A_DOUT[11] drives a NAND gate 191 um away with its diode beside
+  it, within its limit.
+- Clock slew: clock_leaf_1791 sits in the pin channel of banks[6] and
+  banks[7] at y 273 um and drives bank_data[353] there, bank_data[354] and
+  [358] at y 96 um under banks[7], and bank_data[351] at y 448 um in the
+  channel behind banks[6], all moved there by the repair stage; its net
+  spans 350 um across two SRAMs.
+- The hold endpoint and the A_DIN[38] slew (the net of place10283, whose
+  driver lies above banks[0]) were left by the stage's last round.
+
+The flow now reserves the diodes of the SRAM inputs before global placement
+(flow/place.tcl, reserve_macro_diodes in flow/macro_diodes.tcl), on the free
+sites nearest their places beside the pins, off their nets until global
+route, and the repair stage logs every changed cell that legalisation moves
+over 20 um.
+
+
+7 D16
+=====
+
+D16 is the RTL of D15 built with the flow of commit ff5a5c2 (the SRAM
+inputs' diodes reserved before global placement), ``make final
+TRIM_TRIALS=0 FLOW_THREADS=8`` in a clean clone with a build folder of its
+own that holds D15's synthesis and floorplan results, whose inputs did not
+change, so the run starts at placement.
+
+- Placement reserved 1,744 diodes, up to 5.07 um from their places beside
+  the pins. The pin channels hold 39.5 to 42.6% logic and 21.1% diodes after
+  placement (D15: 49.8 to 52.4% logic, no diodes); setup +0.255 ns by the
+  stage's own estimate (D15 +0.206 ns). On the placed database check_cells,
+  check_floorplan (utilization 54.65%, densities 29.86 to 52.13%), the scan
+  shift simulation and ``signoff run --early`` pass.
+- Global route joined the 1,744 diodes to their pins' nets and placed the
+  384 diodes of the gates behind SRAM outputs (moved up to 21.56 um in
+  legalisation), and ended with no pin without its diode, setup +0.117 ns
+  (D15 +0.122 ns), no overflow, and 48.4 to 54.0% logic and 24.1 to 24.6%
+  diodes in the pin channels (D15: 58.5 to 61.1% and 23.7 to 25.0%).

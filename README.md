@@ -46,9 +46,16 @@ endpoint, bank_data[79]_reg/Q to bank_data[80]_reg/SCD, -0.031 ns slow,
 -0.004 ns fast) and clocks (clock slew at the typical corner, 364.65 ps at
 bank_data[351]_reg/CLK against 150 ps, 27 pins over), and
 `make macro-diodes` fails on four repair buffers behind SRAM outputs that
-found no free site for a diode within 30 um. The repair stage ended its
-fourth and last round with these misses. The table below still gives D14's
-figures.
+found no free site for a diode within 30 um. The cause lay in the pin
+channels between the SRAMs (runs/antenna.rst, section 6): the diodes, placed
+at global route, took a quarter of their rows after placement had filled
+them, and the repair stage's legalisation then moved resized and new cells
+up to 187 um, across an SRAM, which made the long A_DOUT nets and the
+clock leaf net that spans two SRAMs. The flow at this commit reserves the
+SRAM inputs' diodes before global placement; its layout, D16, has not been
+finished or judged (runs/antenna.rst, section 7). No layout of release 1.2's
+RTL both carries the diodes and passes sign-off. The table below gives D14's
+figures, the last layout judged without the diodes.
 
 D14, the layout of the RTL at commit ce61495 without these diodes, ended its
 second sign-off run in SIGNOFF OPEN (29 groups pass, the hand-off SDCs and
@@ -89,7 +96,7 @@ released), and of release 1.1's run R9 where they differ.
 | Port skew to the mean arrival | <= 0.5 ns | 0.243 ns | 0.302 ns |
 | Static IR drop | within 2% a rail | 0.125% worst rail (1.50 mV) | 0.080% |
 | Fanout 8, slew, capacitance | Liberty and SDC limits | met | met |
-| DRC, LVS, antennas | clean | clean | clean |
+| DRC, LVS, antennas | clean | DRC and LVS clean; antennas clean by check_antennas, but the strict antenna deck finds six gates inside three SRAMs over 200 (236.1 worst) | clean by check_antennas (the strict deck was not run) |
 | Equivalence, gate-level simulation | pass | pass | pass |
 | Bench, coverage | every run passes, 90% lines and branches | 12 runs pass, 99.76% lines, 99.32% branches | 99.75%, 98.94% |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 |
@@ -98,8 +105,8 @@ released), and of release 1.1's run R9 where they differ.
 Setup at D14 is 0.21 ns under D12s's (+0.532 ns). Its worst path runs from
 chips[2].receiver.close_valid through the reader's close, late rule and
 start logic to the enable of its data_gate, launched on one half of the
-clock trunk and captured on the other; the record check's tolerance of
-0.143 ns on setup is therefore missed and listed in signoff/pending. The
+clock trunk and captured on the other; it misses the record check's tolerance of 0.143 ns
+on setup (D15's +0.444 ns lies within it). The
 worst hold path is at the fast corner, +0.051 ns. D14 has 764 more cells
 after synthesis than D13, mostly two- and three-input NAND gates; its late
 rule compares each close with two started windows where D13's subtracted
@@ -185,27 +192,30 @@ result in it is rebuilt from the committed files.
 
 ## Open items
 
-signoff/pending holds five rows: the three hand-off SDCs (with D14's
-figures) and the power and the count of excepted endpoints of the record
-check (with D15's). Release 1.2 is not cut until they are closed. Further
+signoff/pending holds seven rows, with D15's figures: the three hand-off
+SDCs, and the power, the count of excepted endpoints, the cell area and the
+wire length of the record check. Release 1.2 is not cut until they are closed. Further
 points, written down plainly:
 
 - D15 (antenna diodes at the SRAMs) misses sign-off and a project check, as
   the status above lists: A_DOUT capacitance (3 pins, up to 122 fF against
   64 fF), A_DIN[38] slew (2 pins, 0.604 ns against 0.595 ns), one hold
   endpoint (-0.031 ns slow), clock slew at the typical corner (27 pins, up to
-  364.65 ps against 150 ps, on a leaf net that also carries two diodes of
-  repair_antennas; the cause was not analysed; clock_report gives core_clk
-  a skew of 0.837 ns against 0.80 ns at the slow corner), and four repair buffers
-  behind SRAM outputs without a diode within 30 um (make macro-diodes). The
-  diode of a gate behind an SRAM output adds its wire to the output's net,
-  and the repair stage's buffer at the output then needs a diode of its own
-  in the same crowded rows; the stage stopped after its fourth round. No ECO
-  was run on D15. Its record check also fails on cell area (875,470 um2
-  against the record's 853,680 um2 within 17,100) and wire length
-  (3,020,100 um against 2,954,600 um within 59,100), which the 2,215 diodes
-  and their wires and the repair buffers add. Setup at sign-off is
-  +0.444 ns, so the pending row on the record's setup slack was removed.
+  364.65 ps against 150 ps, on a leaf net whose flip-flops the repair stage
+  moved across two SRAMs; clock_report gives core_clk a skew of 0.837 ns
+  against 0.80 ns at the slow corner), and four repair buffers behind SRAM
+  outputs without a diode within 30 um (make macro-diodes). Their cause
+  was the full pin channels (runs/antenna.rst, section 6); the stage stopped
+  after its fourth round, and no ECO was run on D15. Its record check also
+  fails on cell area (875,470 um2 against the record's 853,680 um2 within
+  17,100) and wire length (3,020,100 um against 2,954,600 um within 59,100);
+  the 2,215 diodes add 12,057 um2 and their wires by design, and both stand
+  in signoff/pending. The scan shift simulation and the four-state check
+  were not run on D15.
+- The flow at this commit, which reserves the SRAM inputs' diodes before
+  global placement, has been run through placement (CI's checks pass on its
+  placed database) but its layout, D16, was not finished; no sign-off run
+  judges it (runs/antenna.rst, section 7).
 - The sign-off command's antenna check runs check_antennas, which reads the
   SRAMs from their abstract and does not see the metal and gates inside
   them. The strict copy of the kit's antenna deck stands in for it: it runs
