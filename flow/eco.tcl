@@ -346,13 +346,49 @@ while {$round < $max_rounds && ![is_clean [lindex $history end]]} {
         break
     }
 
-    # Legalization of the changed cells only
+    # Legalization of the changed cells and their neighbours. With every
+    # other cell held, a resized or new cell needs a free gap of its own
+    # width, and the free sites of a full row lie in gaps of a site or two:
+    # on D16's pin channels 144 of 375 bank_data flip-flops sized up in a
+    # trial went over 20 um, up to 163 um, across an SRAM. Cells within
+    # 10 um of a changed cell, clock tree cells and the fixed diodes aside,
+    # may move too; in the same trial no changed cell then moved over 1 um,
+    # and 195 neighbours up to 15 um. Their nets are rerouted below.
+    set near [ord::microns_to_dbu 10.0]
+    set bin  [ord::microns_to_dbu 20.0]
+    set bins [dict create]
+    dict for {name inst} $changed {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $near}]
+        set y0 [expr {[$box yMin] - $near}]
+        set x1 [expr {[$box xMax] + $near}]
+        set y1 [expr {[$box yMax] + $near}]
+        for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+            for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+                dict lappend bins [list $bx $by] [list $x0 $y0 $x1 $y1]
+            }
+        }
+    }
     set locked {}
+    set freed 0
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $changed [$inst getName]]} continue
+        set free 0
+        if {![dict exists $tree_before [$inst getName]]} {
+            lassign [$inst getLocation] x y
+            set key [list [expr {$x / $bin}] [expr {$y / $bin}]]
+            if {[dict exists $bins $key]} {
+                foreach box [dict get $bins $key] {
+                    lassign $box x0 y0 x1 y1
+                    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set free 1; break }
+                }
+            }
+        }
+        if {$free} { incr freed; continue }
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
+    puts "eco round $round: $freed neighbours of changed cells free to move in legalisation"
     set wanted [dict create]
     dict for {name inst} $changed {
         dict set wanted $name [$inst getLocation]
