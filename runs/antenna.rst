@@ -184,8 +184,9 @@ Read on D15's databases with OpenROAD (scripts run outside the repository):
 The flow now reserves the diodes of the SRAM inputs before global placement
 (flow/place.tcl, reserve_macro_diodes in flow/macro_diodes.tcl), on the free
 sites nearest their places beside the pins, off their nets until global
-route, and the repair stage logs every changed cell that legalisation moves
-over 20 um.
+route; the repair stage lets the cells within 10 um of a changed cell move
+in its legalisation (section 7), and logs every changed cell that
+legalisation moves over 20 um.
 
 
 7 D16
@@ -208,3 +209,21 @@ change, so the run starts at placement.
   legalisation), and ended with no pin without its diode, setup +0.117 ns
   (D15 +0.122 ns), no overflow, and 48.4 to 54.0% logic and 24.1 to 24.6%
   diodes in the pin channels (D15: 58.5 to 61.1% and 23.7 to 25.0%).
+- The repair stage of commit ff5a5c2, which legalised its changed cells
+  with every other cell held, changed 452 cells in its first round and
+  moved 110 of them over 20 um, up to 177.7 um (bank_data flip-flops among
+  them), although the channels had room: with every other cell held, a
+  resized cell needs a free gap of its own width, and the free sites of a
+  placed row lie in gaps of a site or two. The run was stopped there.
+- A trial on D16's coarse database (fillers removed, 375 bank_data
+  flip-flops sized from sg13g2_sdfrbpq_1 to sg13g2_sdfrbpq_2, then
+  detailed_placement; an OpenROAD script outside the repository): with every
+  other cell held, 144 went over 20 um, up to 163.1 um; with the cells
+  within 10 um of a changed cell free to move (clock tree cells and the
+  FIRM diodes held), none moved over 0.96 um and 195 neighbours moved up to
+  15.1 um, the same with 20 um. Commit 40d37e8 gives the repair stage that
+  rule.
+- The repair stage of commit 40d37e8 was started again on D16's coarse
+  database and had not ended when this record was written; the layout was
+  not finished and no sign-off run judges it.
+

@@ -52,8 +52,11 @@ at global route, took a quarter of their rows after placement had filled
 them, and the repair stage's legalisation then moved resized and new cells
 up to 187 um, across an SRAM, which made the long A_DOUT nets and the
 clock leaf net that spans two SRAMs. The flow at this commit reserves the
-SRAM inputs' diodes before global placement; its layout, D16, has not been
-finished or judged (runs/antenna.rst, section 7). No layout of release 1.2's
+SRAM inputs' diodes before global placement, and its repair stage lets the
+cells within 10 um of a changed cell move in legalisation, since a cell
+that needs a gap of its own width among held cells was moved across an
+SRAM even with room in the channel; its layout, D16, has not been finished
+or judged (runs/antenna.rst, section 7). No layout of release 1.2's
 RTL both carries the diodes and passes sign-off. The table below gives D14's
 figures, the last layout judged without the diodes.
 
@@ -212,10 +215,14 @@ points, written down plainly:
   the 2,215 diodes add 12,057 um2 and their wires by design, and both stand
   in signoff/pending. The scan shift simulation and the four-state check
   were not run on D15.
-- The flow at this commit, which reserves the SRAM inputs' diodes before
-  global placement, has been run through placement (CI's checks pass on its
-  placed database) but its layout, D16, was not finished; no sign-off run
-  judges it (runs/antenna.rst, section 7).
+- The flow at this commit (the SRAM inputs' diodes reserved before global
+  placement, neighbours of changed cells free in the repair stage's
+  legalisation) has been run through the first steps of the repair stage:
+  CI's checks pass on its placed database, and global route ends with
+  setup +0.117 ns, no overflow and every SRAM pin and gate with its diode.
+  Its layout, D16, was not finished; no sign-off run judges it, and the
+  neighbour rule was tried on a copy of the coarse database only
+  (runs/antenna.rst, section 7).
 - The sign-off command's antenna check runs check_antennas, which reads the
   SRAMs from their abstract and does not see the metal and gates inside
   them. The strict copy of the kit's antenna deck stands in for it: it runs
