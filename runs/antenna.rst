@@ -223,7 +223,12 @@ change, so the run starts at placement.
   FIRM diodes held), none moved over 0.96 um and 195 neighbours moved up to
   15.1 um, the same with 20 um. Commit 40d37e8 gives the repair stage that
   rule.
-- The repair stage of commit 40d37e8 was started again on D16's coarse
-  database and had not ended when this record was written; the layout was
-  not finished and no sign-off run judges it.
+- The repair stage of commit 40d37e8, started again on D16's coarse
+  database, changed 452 cells in its first round, as before, and freed 3,154
+  neighbours: 80 changed cells moved over 20 um, up to 88.3 um, none of
+  them a flip-flop (45 wire, 25 limit_buffer and 9 fanout buffers that
+  repair had just inserted, and one gate); where repair put those buffers
+  was not read. It placed 64 diodes (up to 24.7 um) and removed 12 out of
+  reach. The stage had not ended when this record was written; the layout
+  was not finished and no sign-off run judges it.
 

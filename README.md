@@ -220,8 +220,9 @@ points, written down plainly:
   legalisation) has been run through the first steps of the repair stage:
   CI's checks pass on its placed database, and global route ends with
   setup +0.117 ns, no overflow and every SRAM pin and gate with its diode.
-  Its layout, D16, was not finished; no sign-off run judges it, and the
-  neighbour rule was tried on a copy of the coarse database only
+  In the repair stage's first round the largest move of a changed cell
+  fell from 177.7 to 88.3 um, and no flip-flop moved over 20 um. Its
+  layout, D16, was not finished; no sign-off run judges it
   (runs/antenna.rst, section 7).
 - The sign-off command's antenna check runs check_antennas, which reads the
   SRAMs from their abstract and does not see the metal and gates inside
