@@ -41,6 +41,7 @@ D13    sign-off    +0.342    0         +0.050    0         0      853,784     po
 D14    sign-off    +0.326    0         +0.051    0         0      860,751     port_faults.rst
 D15    sign-off    +0.443    0         -0.004    0         0      875,470     antenna.rst
 D16    global rte  +0.117    0         +0.032    0         \-     \-          antenna.rst
+D16    repair r1   +0.317    0         +0.027    \-        \-     \-          antenna.rst
 =====  ==========  ========  ========  ========  ========  =====  ==========  ===========================
 
 Hold is not judged before the clock tree, because the clocks are still ideal.
@@ -234,7 +235,8 @@ check were not run on D15.
 
 D16 is D15's RTL with the SRAM inputs' diodes reserved before global
 placement (runs/antenna.rst, sections 6 and 7), built with
-``make final TRIM_TRIALS=0 FLOW_THREADS=8`` at commit ff5a5c2. Its figures
-are the global route stage's own; the layout was not finished and not
-judged by sign-off.
+``make final TRIM_TRIALS=0 FLOW_THREADS=8`` at commit ff5a5c2, its repair
+stage at commit 40d37e8. Its figures are the global route stage's own and
+the repair stage's own extraction after its first round; the layout was not
+finished and not judged by sign-off.
 

@@ -229,6 +229,9 @@ change, so the run starts at placement.
   them a flip-flop (45 wire, 25 limit_buffer and 9 fanout buffers that
   repair had just inserted, and one gate); where repair put those buffers
   was not read. It placed 64 diodes (up to 24.7 um) and removed 12 out of
-  reach. The stage had not ended when this record was written; the layout
-  was not finished and no sign-off run judges it.
+  reach. Its own extraction after round 1 gave setup +0.317 ns, hold
+  +0.149 ns slow and +0.027 ns fast, no slew and one capacitance violator
+  (D15's round 1: +0.237 ns, +0.121 and +0.018 ns, 2 and 13). The stage
+  had not ended when this record was written; the layout was not finished
+  and no sign-off run judges it.
 
